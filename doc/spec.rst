@@ -1,0 +1,711 @@
+Ormara-ACL block specification
+==============================
+
+Ormara-ACL classifies IPv4 keys against up to 2,048 prioritized rules, each
+a pair of source and destination prefixes, and returns the action of the
+best matching rule. It accepts one key every two cycles of a 1.190 GHz
+clock, which is 595 Mpps, the rate of 400GbE at minimum frames (84 bytes on
+the wire, 672 bits). The chip carries four blocks, one per 400GbE port group.
+
+The block is built in ASAP7 as three levels. The flat top ``ormara_acl``
+holds its own logic and five hardened partitions: the head ``acl_head``
+(instance ``u_head``) and four copies of the column partition
+``acl_column`` (``u_col0`` to ``u_col3``). Ports, registers, table formats
+and protocols are specified in the *Ormara-ACL interface specification*,
+and the findings of the design review are kept in *Ormara-ACL design
+review*.
+
+The masked-key CRC-32 hashing and the Bloom screen in front of the hash
+tables follow *Custom Packet Processing Pipelines on HMC-Enabled FPGAs*,
+section B, "Matching Stages" (exact match and LPM match).
+
+
+Classification
+--------------
+
+Classes and tuples
+~~~~~~~~~~~~~~~~~~
+
+Prefix lengths of each address are sorted into eight classes. Class ``c``
+has the length ``4(c+1)``, from 4 bits in class 0 to 32 bits in class 7, and
+the control plane expands every prefix to the shortest class length that
+holds it. A /22 prefix, for example, becomes four /24 prefixes of class 5.
+Tuple ``(s, d)`` holds the entries whose source is masked to class ``s``
+and whose destination is masked to class ``d``, which gives 64 tuples.
+
+Rectangle search with markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A key walks the tuple grid from ``(0, 7)``. A hit on a rule or marker
+moves the walk to ``(s+1, d)`` and a miss moves it to ``(s, d-1)``. The walk
+ends when ``s`` passes 7 or ``d`` passes 0, after at most 15 tuples.
+
+A rule at ``(sR, dR)`` places a marker in every tuple ``(s', dR)`` with
+``s' < sR``, so that a key covered by the rule reaches its tuple. Every
+entry, rule or marker, carries a precomputed best rule. This is the lowest
+rule number among the rules of tuples at or below the entry's own source
+and destination classes whose prefixes contain the entry's. The walk
+therefore never backtracks, and the verdict is the lowest best rule seen on
+any hit of the walk.
+
+Because the walk only moves toward longer source classes, the grid is cut
+into a chain of four column partitions. Column ``k`` serves source classes
+``2k`` and ``2k+1``.
+
+Hashing and slots
+~~~~~~~~~~~~~~~~~
+
+The hash of tuple ``(s, d)`` is the CRC-32 of the 64-bit word made of the
+source masked to class ``s`` and the destination masked to class ``d``.
+The CRC is linear, so each tuple hash is the XOR of a source partial CRC
+for class ``s`` and a destination partial CRC for class ``d``. The head
+forms all 16 partial CRCs for the Bloom screens, and each column forms the
+ten that it needs (two source, eight destination) from the key when the
+walk enters it.
+
+Each entry has two possible slots in its column, taken from hash bits
+[9:0] and [19:10]. The column's local tuple number is XORed into bits [9:6]
+of both slot numbers, because entries of different tuples can have equal
+masked words (finding R1). The control plane places an entry in its first
+slot, or in its second slot with cuckoo moves, and then sets the hint flag
+of the first slot's word. A probe that misses on a word with the hint flag
+set reads the second slot, and that read counts as one more probe.
+
+Bloom screens
+~~~~~~~~~~~~~
+
+The head holds one Bloom screen per source class. Screen ``s`` is read at
+the top byte of the source partial CRC of class ``s``, and its 32-bit word
+holds four bits for each destination class, one of which is selected by
+the top two bits of that class's destination partial CRC. The eight screens
+are read in one cycle and give a 64-bit candidate mask. A walk probes only
+candidate tuples. After a hit it moves to the nearest candidate at or below
+``d`` in column ``s+1``, and after a miss to the nearest candidate below
+``d`` in column ``s``. A clear bit can only skip a tuple that holds nothing
+for the key.
+
+The class-0 screen is addressed by a source masked to 4 bits, so only 16 of
+its 256 words are used, and rule sets with many rules under one short
+source prefix set most of its bits (finding R4).
+
+Entries
+~~~~~~~
+
+A column table word holds a valid bit, rule, marker and hint flags, the
+6-bit tuple number, the 64-bit masked key and the best-rule field (a valid
+bit and an 11-bit rule number). The remaining data bits are reserved as
+zero, and 8 check bits make a (128,120) SEC-DED code. An entry hits when it
+is valid, its tuple number matches and its key equals the probed key under
+the tuple's masks. A corrected single-bit error is counted and the walk goes
+on. An uncorrectable error counts as a miss, sets the verdict's error flag,
+and is counted and captured with its partition, bank and word.
+
+A column holds at most 1,024 entries, and every rule with a /32 source falls
+into ``u_col3``. The figure of 2,048 rules is therefore the size of the
+action memory, not the rule capacity. The reference model places rule sets,
+reports every entry that finds both of its slots taken together with the
+rules that a rejected marker hides, and derives the supported load for
+named rule mixes. The testbench searches only the rules that were placed.
+
+Verdicts
+~~~~~~~~
+
+The head reads the 32-bit action of the best rule from four 256x64 action
+memories. A walk that saw no best rule gets the configured default action
+with the hit flag clear. Every verdict carries the 16-bit tag of its key,
+the action, the rule number, the hit flag and the error flag. Verdicts can
+leave in another order than their keys.
+
+
+Partitions and pipeline
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 22 10
+
+   * - Level
+     - Contents
+     - Macros
+     - Planned cells
+   * - ``acl_column``
+     - walk entry, ``CONTEXTS`` walk contexts, dual-issue probe pipeline,
+       four bank pipes (read, ECC, compare), hand-off, bypass queue, table
+       port
+     - 4 x ``fakeram_256x128``
+     - 24,000
+   * - ``acl_head``
+     - key intake, 16 partial CRCs, eight Bloom screens into the candidate
+       mask, verdict stage with action read, table port
+     - 8 x ``fakeram7_256x32``, 4 x ``fakeram_256x64``
+     - 19,000
+   * - ``ormara_acl``
+     - AXI4-Lite slave, configuration and status, table-write master,
+       result return, reset synchronizers, clock root
+     - none of its own
+     - 10,000
+
+The head accepts a key when its intake queue has room, reads the eight
+Bloom screens in one cycle, and sends the key and its candidate mask to
+``u_col0`` as a spine word. The spine word carries the walk position, so
+the four columns are identical and need no strap pins. The output of
+``u_col3`` returns through a queue in the top to the head as a narrow
+result word (tag, best rule, flags). The head then reads the action word of
+the best rule and sends the verdict.
+
+On entry a column forms its ten partial CRCs and allocates a context with
+its first probe ready. A walk that is already done passes through the
+column's bypass queue without a context. The issue stage picks up to two
+ready contexts per cycle, oldest first among all ready contexts, on
+different banks. Each bank pipe stands beside the pins of its SRAM, so that
+only the hit result and the next position cross the column. A context is
+freed when its hand-off word enters the output queue. Table writes go to a
+bank that no probe uses in that cycle and take no issue slot, unless a write
+has waited so long that the bank is withheld from issue for one cycle.
+
+The walk step
+~~~~~~~~~~~~~
+
+A walk step takes six cycles from one table address to the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - read
+     - The SRAM reads the word at the address that it registered at the
+       start of the cycle. The 128-bit read data is registered in the bank
+       pipe beside the macro pins.
+   * - ECC
+     - Syndrome and overall parity of the word, correction of a single-bit
+       error, detection of an uncorrectable one.
+   * - compare
+     - Valid bit, tuple number and 64-bit key compared, best rule updated,
+       hit, hint and error decided.
+   * - next candidate
+     - The nearest candidate tuple is found in the context's mask from its
+       current row, or the walk is found done or ready for hand-off.
+   * - bank select
+     - The slot number is formed from the stored partial CRCs and the local
+       tuple number (or the second slot after a hinted miss), and the
+       context is marked ready for that bank.
+   * - issue
+     - Up to two ready contexts are picked on different banks and their
+       addresses are driven to the SRAM inputs.
+
+The sizing parameter is ``CONTEXTS`` in the column package, planned at 16
+and accepted from 8 to 24. It is set at the first synthesis to come nearest 24,000
+cells per column.
+
+
+Throughput
+----------
+
+At one key every two cycles and two probes per cycle, a column can serve
+four probes per key, second-slot reads included. A key that needs four
+probes in a column holds its context for about 25 cycles (four steps of
+six cycles, plus allocation and hand-off). At full rate about 12.5 of the
+16 contexts are busy, and the rest must be ready often enough to cover all
+four banks. With 8 contexts a context is free for a new key only every
+16 cycles, which leaves room for two steps, and the limit drops to two
+probes per key.
+
+Four probes per key use every issue slot. A cycle in which all ready
+contexts want one bank loses a slot for good, and the estimate for keys
+that need four probes in each of three columns is 576 to 594 Mpps (finding
+R3). If ``test=worst`` falls short of 595 Mpps, the allocation and hand-off
+latencies are cut first, and ``CONTEXTS`` is raised toward 24 only on the
+measured figure, with the planned cell count corrected. Issue of more than
+two probes per cycle is not part of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Keys
+     - Figure and goal
+   * - ``test=workload``
+     - every cycle, ordinary rule set compiled by the model, no key over
+       four probes in a column
+     - ``throughput_mpps``, at least 595
+   * - ``test=worst``
+     - every key needs four probes in each of three columns
+     - ``worst_mpps``, at least 595
+   * - ``test=traffic``
+     - unfiltered keys against the workload's rule set
+     - ``traffic_mpps`` and probes per column, for the record
+
+Ordinary traffic can need more than four probes in ``u_col0`` because of
+the class-0 screen. With 60 rules inside 10.0.0.0/8, the key 10.9.9.9 to
+10.200.1.1 finds false candidates at (0,7) to (0,4) and needs six probes in
+``u_col0``, and a stream of such keys runs at one key every three cycles
+(about 400 Mpps). The screen layout is fixed, so ``test=traffic`` records
+this rate rather than holding it to a goal.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 0.840 ns
+     - every partition and the top's core logic
+   * - ``clk_axi``
+     - ``clk_axi``
+     - 1.680 ns
+     - the top's AXI4-Lite slave
+
+The AXI clock is divided from the core clock outside the block and enters on
+its own port. Its rising edges fall on every other rising edge of ``clk``.
+The two clocks are timed as one synchronous pair, and the paths between them
+are timed as paths between related clocks, with no synchronizer.
+
+Setup is met at SS, 0.63 V, 100 C with 5% OCV and 25 ps of clock
+uncertainty. Hold is met at SS and FF with 5 ps of uncertainty. The transition limit is
+100 ps on data and 60 ps on clocks. At most 35% of the cells are SLVT, and
+hold buffers take under 8% of the cell area.
+
+``rst_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Each is
+asserted asynchronously and released through a two-stage synchronizer
+wrapper in the top, whose stages have an asynchronous clear. The partitions
+take the synchronized core reset on their ``rst_n`` input and reset
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
+``key_ready`` and ``vrd_valid`` are gated by the synchronized core reset,
+and the AXI ready and valid outputs by the synchronized AXI reset, so that
+no handshake completes in the cycle in which a reset asserts (finding R7).
+On release of the core reset every partition writes the zero codeword into
+every word of its memories (256 cycles) before the head raises
+``key_ready``. The configuration that the data plane uses lives in the core
+domain, so an AXI reset alone leaves classification running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 0.840 ns and ``clk_axi`` 1.680 ns (main mode)
+   * - ``shift``
+     - 1
+     - 1
+     - both ports carry the 100 MHz scan clock (10 ns)
+
+The kit's SRAM models OR a write into the old word and drive X while idle,
+which defeats the init sweep in a four-state simulation (finding R9). Each
+SRAM wrapper therefore has its own behavioural model, named as the macro's
+model in every simulation. In it a write replaces the word, and the read
+data is valid only in the cycle after a read, in which the design registers
+it.
+
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop except the stages of the reset
+synchronizers. Each level has eight chains, and the top joins chain ``n``
+of every level in series, from ``scan_in[n]`` through ``u_head`` and
+``u_col0`` to ``u_col3`` and on to ``scan_out[n]``. The top's own
+flip-flops are stitched into the same eight chains by location. In RTL the
+partitions' ``scan_out`` ports are tied low and ``scan_in`` is unread,
+because the chains are stitched in the layout flow after a first global
+placement.
+
+Clock gates are ASAP7 ICG cells behind the ``acl_clock_gate`` wrapper, and
+``scan_en`` drives the test enable of every one of them, so every gate is
+open during shift. ``test_mode`` bypasses the reset synchronizers in the top
+and the local reset register in each partition, so that the resets come
+straight from the ``rst_n`` and ``rst_axi_n`` pins during test. Chain hops
+between partitions join different clock trees and may need hold buffers or
+lockup latches.
+
+
+Floorplan
+---------
+
+The outline is an L. The north-east quarter of the bounding box belongs to
+the neighbouring session-table SRAM array, and no cell, pin, wire or
+channel of the block lies in it. The data flow is a ring, laid out as six
+slots of equal height around one horizontal spine channel. Coordinates are
+in micrometres from the south-west corner of the bounding box.
+
+::
+
+       388 +----------------------------------+
+           |  north strip, 12 um              |
+       376 +---------------+-+---------------++
+           | u_col0 N      | | u_col1 N      ||    session-table array
+           | pins v        | | pins v        ||    (not part of the block)
+       194 +---------------+-+---------------+-----------------------------------+
+           |                   spine channel, 12 um                              |
+       182 +--------------+-+----------------+-+---------------+-+---------------+
+           | u_head       | | top            | | u_col2 FS     | | u_col3 FS     |
+     key > | pins ^       | | region         | | pins ^        | | pins ^        |
+     vrd < |              | |                | |               | |               |
+         0 +--------------+-+----------------+-+---------------+-+---------------+
+         x 0                103.5              216               324
+                       91.5                204               312               420
+                            south edge: AXI, clocks, resets, scan
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 20
+
+   * - Region
+     - Orientation
+     - Origin (x, y)
+     - Size
+   * - ``u_head``
+     - N
+     - 0, 0
+     - 91.5 x 182
+   * - top region
+     -
+     - 103.5, 0
+     - 100.5 x 182
+   * - ``u_col2``
+     - FS
+     - 216, 0
+     - 96 x 182
+   * - ``u_col3``
+     - FS
+     - 324, 0
+     - 96 x 182
+   * - spine channel
+     -
+     - 0, 182
+     - 420 x 12
+   * - ``u_col0``
+     - N
+     - 0, 194
+     - 96 x 182
+   * - ``u_col1``
+     - N
+     - 108, 194
+     - 96 x 182
+   * - north strip
+     -
+     - 0, 376
+     - 210 x 12
+   * - notch (outside)
+     -
+     - 210, 194
+     - 210 x 194
+
+Every pin of ``acl_column`` is on its spine edge, because each of its other
+edges lies on the block outline in some copy. In the column's own
+coordinates this is the south edge, with the spine input near the west
+corner, the spine output near the east corner and the table port, clock,
+reset and scan pins between them. ``u_col0`` and ``u_col1`` stand upright
+with their pins facing the channel from the north. ``u_col2`` and
+``u_col3`` are mirrored top to bottom (FS), which keeps the input at the
+west corner and turns the pins to face the channel from the south. Every
+spine hop thus crosses the channel or runs a few micrometres along it. The
+hop from ``u_col1`` to ``u_col2`` turns the notch's inner corner, and the
+result word from ``u_col3`` runs back along the channel to the top region,
+whose registers pass it on to ``u_head``. The partitions are separated by
+12 um channels, and a 6 um strip of the top lies between ``u_col1`` and the
+notch.
+
+The head's key and verdict pins are on its west edge, which lies on the
+block's west edge beside the block's key and verdict pins. Its spine
+output, result input, table port, clock, reset and scan pins are on its
+north edge, the spine output at the west end opposite ``u_col0``'s input and
+the result input at the east end near the top region. The block's AXI4-Lite,
+clock, reset and scan pins are on the south edge under the top region. No
+pin is placed on the notch edges.
+
+In each column the four 256x128 SRAMs stand in two stacks of two (168 um
+high) at the west and east edges. The west stack is mirrored so that the
+pins of both stacks face the logic between them, with a bank pipe beside
+each stack's pins. In the head the memories stand along the east side with
+their pins facing west, in three stacks of four: the action memories at the
+east edge and the Bloom screens in two stacks to their west, each stack
+with a routing gap in front of its pins. The CRC and mask logic sits near
+the key pins and the verdict stage near the verdict pins.
+
+The top region is about the size of a column slot. It holds the top's own
+logic, the result return, decap and spare area for later ECOs.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partitions route up to M6 and the top up to M7. Above a partition the top
+therefore has only M7, which runs north to south, and all east-west top
+wiring stays in the channels. Pins on north and south edges are on M5, and
+pins on west edges on M4.
+
+
+Power grid
+----------
+
+Each partition has its own grid, with rails on the cell rows and straps on
+M5 and M6. The M6 straps are the partition's supply pins, and the top's M7
+straps meet them. The SRAM supply pins are on M4 and are reached from the
+straps above them. The top's grid covers the channels and the top region on
+the same layers and feeds the block from its M7 straps.
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add: 1.0% inside each partition and 2.0% in the top.
+SRAM power for the analysis is 3 mW per 256x128 macro and 1.5 mW per 256x64
+or 256x32 macro. Cell power comes from the activity of the workload run.
+
+
+Sizes and margins
+-----------------
+
+Figures in this section rest on the kit's fakeram views, which have one
+typical corner only, and are estimates until the layout runs measure them.
+
+Cell counts
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Level
+     - Planned cells
+     - First synthesis
+   * - ``acl_column``, each of four (``CONTEXTS`` = 16)
+     - 24,000
+     - n/a
+   * - ``acl_head``
+     - 19,000
+     - n/a
+   * - ``ormara_acl``, own logic
+     - 10,000
+     - n/a
+   * - block (4 x 24,000 + 19,000 + 10,000)
+     - 125,000
+     - n/a
+
+Partition areas
+~~~~~~~~~~~~~~~
+
+The cell area is estimated at an average of 0.160 um\ :sup:`2` per cell,
+about 11 sites of the 0.054 x 0.270 um ASAP7 site. The macros are
+``fakeram_256x128`` at 16.72 x 84.0 um (1,404.5 um\ :sup:`2`),
+``fakeram_256x64`` at 16.72 x 42.0 um (702.2 um\ :sup:`2`) and
+``fakeram7_256x32`` at 8.36 x 42.0 um (351.1 um\ :sup:`2`).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 14 16 12
+
+   * - Level
+     - Cells (um\ :sup:`2`)
+     - Macros (um\ :sup:`2`)
+     - Utilization
+     - Area (um\ :sup:`2`)
+     - Outline (um)
+   * - column
+     - 24,000 x 0.160 = 3,840
+     - 4 x 1,404.5 = 5,618
+     - 54%
+     - 9,458 / 0.54 = 17,515
+     - 96 x 182
+   * - head
+     - 19,000 x 0.160 = 3,040
+     - 8 x 351.1 + 4 x 702.2 = 5,618
+     - 52%
+     - 8,658 / 0.52 = 16,650
+     - 91.5 x 182
+
+The column's 17,515 um\ :sup:`2` give a slot of about 96 x 182 um
+(17,472 um\ :sup:`2`, 54.1%). Its height leaves 7 um at each end of the
+column's SRAM stacks (168 um), and the head at the same height is
+16,650 / 182 = 91.5 um wide. The top region takes the rest of its row.
+
+Bounding box
+~~~~~~~~~~~~
+
+The south row holds four slots and three 12 um channels, 91.5 + 100.5 +
+2 x 96 + 3 x 12 = 420 um. The north row holds ``u_col0`` and ``u_col1``
+with one channel, 2 x 96 + 12 = 204 um, which fits in the west half of
+210 um.
+
+With equal rows the spine channel lies on top of the south row, from
+y = 182 to 194 um. Without a north strip the box would be 2 x 182 + 12 =
+376 um high, and its quarter line at y = 188 um would cut through the
+channel, putting 6 um of the channel east of x = 210 um inside the
+session-table array's quarter (finding R6). The channel must lie wholly in
+the south half, so the south half is 182 + 12 = 194 um high and a strip of
+channel width (12 um) along the north edge completes the north half to
+182 + 12 = 194 um. The box is 420 x 388 um, the notch starts at the
+channel's top edge (y = 194 um) and east of ``u_col1`` (x = 210 um), and the
+L covers 420 x 388 - 210 x 194 = 122,220 um\ :sup:`2`.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 48 10
+
+   * - Level
+     - Edge
+     - Ports
+     - Pins
+   * - ``ormara_acl``
+     - west, y 0 to 182
+     - ``key_*``, ``vrd_*``
+     - 148
+   * - ``ormara_acl``
+     - south, under the top region
+     - ``axi_*`` (114), clocks and resets (4), scan (18)
+     - 136
+   * - ``acl_head``
+     - west
+     - ``key_*``, ``vrd_*``
+     - 148
+   * - ``acl_head``
+     - north
+     - ``sp_out_*`` (166), ``res_in_*`` (31), ``tp_*`` (80), clock and
+       reset (2), scan (18)
+     - 297
+   * - ``acl_column``
+     - spine edge
+     - ``sp_in_*`` (166), ``sp_out_*`` (166), ``tp_*`` (80), clock and
+       reset (2), scan (18)
+     - 432
+
+At two tracks per pin (0.096 um on M5 or M4), the column's 432 pins take
+41.5 um of its 96 um edge, the head's north edge 28.5 of 91.5 um, and the
+west edge 14.2 of 182 um.
+
+Spine channel
+~~~~~~~~~~~~~
+
+The technology LEF gives these pitches: M4 0.048 um (horizontal), M5
+0.048 um (vertical), M6 0.064 um (horizontal) and M7 0.064 um (vertical).
+In the 12 um channel, east-west wiring has 12 / 0.048 = 250 tracks on M4
+and 12 / 0.064 = 187 tracks on M6, 437 in all. M5 and M7 carry the wires
+that cross the channel and drop onto the pins, with 20.8 and 15.6 tracks
+per micrometre of channel length.
+
+The busiest cut lies over the west end of ``u_col2``, where the spine hop
+from ``u_col1`` spreads onto ``u_col2``'s inputs. It carries that hop (164
+data bits, valid and ready, 166 wires), the result word returning from
+``u_col3`` (29 bits, valid and ready, 31 wires), the table ports of
+``u_col2`` and ``u_col3`` (80 wires each) and about 20 wires of clock, reset
+and scan, 377 wires against 437 tracks, or 86%. The margin is small, so the
+global route of the channel over ``u_col2`` is checked in the layout runs.
+
+Walk-step budget
+~~~~~~~~~~~~~~~~
+
+Each stage has one 840 ps cycle less 25 ps of uncertainty. The fakeram
+Liberty gives a clock-to-output delay of 218 ps and a setup time of 50 ps
+(hold 50 ps as well). It has a typical view only, so the constraints derate
+it by 10%, to 240 ps. A scan flip-flop (``SDFHx1``) at the slow corner has about
+100 ps from clock to output and 35 ps of setup. The 5% OCV derate on the
+remaining logic takes another 30 to 35 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 18
+
+   * - Stage
+     - Fixed part (ps)
+     - Left for logic and wire (ps)
+   * - read
+     - 25 + 240 (SRAM) + 35 (setup)
+     - 540
+   * - ECC, compare, next candidate, bank select
+     - 25 + 100 (clock to output) + 35 (setup)
+     - 680 each
+   * - issue
+     - 25 + 100 (clock to output) + 50 (SRAM setup)
+     - 665
+
+After OCV, about 640 ps remain in each logic stage, room for 18 to 22 gate
+levels. The read stage has no logic. Its 540 ps are spent on the 128-bit
+wire, which stays short because the read register stands beside the macro
+pins. The issue stage holds the oldest-first pick over all contexts, the
+contexts' address multiplexers and the wire to the macro, and it is the
+stage that grows most with ``CONTEXTS``. The 50 ps hold requirement at the SRAM inputs will take hold
+buffers on the short issue-to-address paths at every corner.
+
+Port budgets
+~~~~~~~~~~~~
+
+Block ports are timed against ``clk`` (key and verdict) and ``clk_axi``
+(AXI4-Lite). Partition ports are all registered, so each top-level hop is
+one register-to-register cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Ports
+     - Block
+     - Head
+     - Share left
+   * - ``key_valid``, ``key_data`` (in)
+     - 340 ps
+     - 390 ps
+     - 50 ps of top wire, 840 - 390 - 25 = 425 ps inside the head
+   * - ``key_ready`` (out)
+     - 340 ps
+     - 400 ps
+     - 60 ps for the top's reset gate and wire, 415 ps inside the head
+   * - ``vrd_ready`` (in)
+     - 420 ps
+     - 450 ps
+     - 30 ps of top wire, 365 ps to the verdict register's load enable
+   * - ``vrd_valid``, ``vrd_data`` (out)
+     - 420 ps
+     - 480 ps
+     - 60 ps for the top's reset gate and wire, 335 ps inside the head
+   * - ``axi_*`` (both ways)
+     - 760 ps
+     -
+     - 1,680 - 760 - 25 = 895 ps inside the top
+
+The spine, result and table ports of both partitions have 550 ps of input
+and output delay. Each side thus keeps 840 - 550 = 290 ps,
+and the channel wire gets 840 - 2 x 290 - 25 = 235 ps. The spine hops are
+at most about 30 um long and need no repeater. Where a top register is one
+end of a hop (the result queue and the table master), the top has
+840 - 290 - 25 = 525 ps for up to about 220 um of wire. The synchronized
+reset reaches each partition's ``rst_n`` with the same 550 ps input delay.
+
+IR split
+~~~~~~~~
+
+Static IR drop is analysed at the typical corner, whose supply is 0.70 V.
+The 3% per rail is 21 mV, of which a partition may use 1.0% (7 mV) between
+its M6 pins and its cells, and the top 2.0% (14 mV) between its own pins and
+the partitions' pins. A cell in a partition then sees at most 21 mV. The
+macros draw 4 x 3 = 12 mW (17 mA) in a column, 12 x 1.5 = 18 mW (26 mA) in
+the head and 66 mW (94 mA) in the block. The top carries the current of
+every partition, which is why it has the larger share.
+
+
+B-stepping ECO
+--------------
+
+The A-stepping signs off with the figures above. The B-stepping raises the
+hold uncertainty to 10 ps at both corners and cuts the data transition
+limit to 75 ps, with setup still met at the same clock. RTL, outline, pins,
+macros and clock tree stay frozen. Cells may be resized, swapped in
+threshold voltage or added, with at most 3% of a level's standard cells
+added or moved, at most 35% SLVT and hold buffers under 10% of the cell
+area. Each level gets an ECO script on its routed database, proved
+equivalent to the base netlist and signed off again.
