@@ -1,0 +1,106 @@
+{
+  "top": "ormara_acl",
+  "files": [
+    "rtl/acl_pkg.sv",
+    "rtl/acl_column_pkg.sv",
+    "rtl/acl_sync.sv",
+    "rtl/acl_clock_gate.sv",
+    "rtl/acl_sram_256x128.sv",
+    "rtl/acl_sram_256x64.sv",
+    "rtl/acl_sram_256x32.sv",
+    "rtl/acl_secded_encode.sv",
+    "rtl/acl_secded_decode.sv",
+    "rtl/acl_head_hash.sv",
+    "rtl/acl_head_intake.sv",
+    "rtl/acl_head_queue.sv",
+    "rtl/acl_head_bloom.sv",
+    "rtl/acl_head_spine_out.sv",
+    "rtl/acl_head_result_in.sv",
+    "rtl/acl_head_table.sv",
+    "rtl/acl_head_verdict.sv",
+    "rtl/acl_head.sv",
+    "rtl/acl_column_entry.sv",
+    "rtl/acl_column_context.sv",
+    "rtl/acl_column_contexts.sv",
+    "rtl/acl_column_issue.sv",
+    "rtl/acl_column_bank.sv",
+    "rtl/acl_column_output.sv",
+    "rtl/acl_column_table.sv",
+    "rtl/acl_column.sv",
+    "rtl/acl_axi_slave.sv",
+    "rtl/acl_table_master.sv",
+    "rtl/acl_result_return.sv",
+    "rtl/ormara_acl.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.84,
+      "target_ns": 0.84
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 1.68,
+      "target_ns": 1.68
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ormara_acl_tb",
+    "files": [
+      "tb/acl_tb_pkg.sv",
+      "tb/acl_tb_monitor.sv",
+      "tb/ormara_acl_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=worst",
+      "+test=traffic",
+      "+test=load",
+      "+test=update",
+      "+test=ecc",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=axi_reset"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/acl_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ormara_acl.toml",
+    "sdc": [
+      "constraints/ormara_acl.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,25 @@
+include = "signoff/acl_column.limits.toml"
+design = "designs/acl_column.json"
+
+[files]
+synth = "build/acl_column/synth/acl_column.v"
+def = "build/acl_column/final.def"
+gds = "build/acl_column/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acl_column.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acl_column.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
