@@ -21,7 +21,7 @@ package acl_column_pkg;
   localparam int PROBE_BEST_LSB = 70;
   localparam int PROBE_BEST_VALID_BIT = 81;
 
-  // spine queues; the input queue needs five free entries to raise ready
+  // spine queues, powers of two
   localparam int INPUT_QUEUE_DEPTH = 8;
   localparam int INPUT_READY_FREE = 5;
   localparam int OUTPUT_QUEUE_DEPTH = 2;
