@@ -1,0 +1,22 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+
+# the platform bars its smallest drives to ease routing; DFFHQx4 has no scan twin
+set dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# slow corner by threshold flavour, macros last since the first library sets the units
+set libraries {}
+foreach vt $::env(VT) {
+    lappend libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
+}
+foreach master $macro_masters {
+    lappend libraries $platform/lib/NLDM/$master.lib
+}
+
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt $::env(VT) {
+    lappend lefs $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+}
+foreach master $macro_masters {
+    lappend lefs $platform/lef/$master.lef
+}

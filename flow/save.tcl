@@ -1,0 +1,2 @@
+write_db $build/$::env(STAGE).odb
+write_def $build/$::env(STAGE).def
