@@ -18,6 +18,14 @@ sdc = ["constraints/acl_column.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# registered partition ports: each side keeps 290 ps of the cycle, the channel the rest
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -28,6 +28,42 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# hardened partitions, from their own layouts
+[[macro]]
+name = "acl_head"
+lef = "build/ormara_acl/abstract/acl_head.lef"
+gds = "build/acl_head/final.gds"
+
+[[macro]]
+name = "acl_column"
+lef = "build/ormara_acl/abstract/acl_column.lef"
+gds = "build/acl_column/final.gds"
+
+# reset pins, synchronized inside; scan pins in capture mode
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+# scan shift runs at 100 MHz; every port keeps at least the tightest functional budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+# drivers and loads of doc/interface.rst
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
