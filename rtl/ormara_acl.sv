@@ -51,6 +51,17 @@ module ormara_acl
     .rst_out_n(core_rst_n)
   );
 
+  // a second synchronizer of the core reset drives only the two port gates, so that they do not wait on the
+  // buffer tree of the core reset
+  logic port_rst_n;
+
+  acl_sync u_sync_port (
+    .clk      (clk),
+    .rst_in_n (rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(port_rst_n)
+  );
+
   acl_sync u_sync_axi (
     .clk      (clk_axi),
     .rst_in_n (rst_axi_n),
@@ -271,8 +282,8 @@ module ormara_acl
   );
 
   // no key or verdict handshake while the core reset is asserted
-  assign key_ready = head_key_ready & core_rst_n;
-  assign vrd_valid = head_vrd_valid & core_rst_n;
+  assign key_ready = head_key_ready & port_rst_n;
+  assign vrd_valid = head_vrd_valid & port_rst_n;
 
   assign scan_out = scan_link[COLUMNS];
 
