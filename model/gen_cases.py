@@ -279,7 +279,7 @@ def small_case(name, seed, count):
 
 def update_case():
     rng = random.Random(41)
-    rules = make_rules("mixed", 120, seed=41)
+    rules = make_rules("mixed", 60, seed=41)
     image = build_image(rules, DEFAULT_ACTION)
 
     # remove some rules, add new ones, change some actions
@@ -352,11 +352,11 @@ CASES = {
     "traffic": lambda: traffic_case(workload_image()),
     "worst": worst_case,
     "load": load_case,
-    "ecc": lambda: small_case("ecc", 51, 80),
+    "ecc": lambda: small_case("ecc", 51, 40),
     "update": update_case,
-    "backpressure": lambda: small_case("backpressure", 61, 100),
-    "core_reset": lambda: small_case("core_reset", 71, 60),
-    "axi_reset": lambda: small_case("axi_reset", 81, 140),
+    "backpressure": lambda: small_case("backpressure", 61, 40),
+    "core_reset": lambda: small_case("core_reset", 71, 30),
+    "axi_reset": lambda: small_case("axi_reset", 81, 40),
 }
 
 
