@@ -71,7 +71,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=worst",
+      "+test=worst +passes=10",
       "+test=traffic",
       "+test=load",
       "+test=update",

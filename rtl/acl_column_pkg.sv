@@ -1,7 +1,7 @@
 package acl_column_pkg;
 
   // walk contexts per column: the sizing parameter, 8 to 24
-  localparam int CONTEXTS = 16;
+  localparam int CONTEXTS = 20;
 
   localparam int CONTEXT_ID_W = $clog2(CONTEXTS);
 
