@@ -107,6 +107,28 @@ reports every entry that finds both of its slots taken together with the
 rules that a rejected marker hides, and derives the supported load for
 named rule mixes. The testbench searches only the rules that were placed.
 
+The supported load below is the largest number of entries per column that
+placed with no rejection in 20 of 20 seeded trials (``model/load_report.py``).
+It is about 42% of the 1,024 slots and is set by the two slots per entry,
+not by the bound of 16 cuckoo moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Rule mix
+     - Supported entries per column
+     - Rules at the first rejection (median)
+   * - host (/32 to /32)
+     - 421
+     - 254
+   * - subnet (/8 to /24 prefixes)
+     - 432
+     - 56
+   * - mixed (firewall-like, with wildcards)
+     - 435
+     - 166
+
 Verdicts
 ~~~~~~~~
 
@@ -196,8 +218,12 @@ A walk step takes six cycles from one table address to the next.
        addresses are driven to the SRAM inputs.
 
 The sizing parameter is ``CONTEXTS`` in the column package, planned at 16
-and accepted from 8 to 24. It is set at the first synthesis to come nearest 24,000
-cells per column.
+and accepted from 8 to 24. At the first synthesis 11 contexts came nearest
+24,000 cells per column, and ``test=worst`` then read 562 Mpps. The column
+already allocates a context with its first probe ready and frees it as its
+hand-off word is queued, so ``CONTEXTS`` was raised on the measured figure
+to 20, the smallest value at which the sustained worst-case rate reaches
+595 Mpps. The column's planned size is corrected to 34,000 cells.
 
 
 Throughput
@@ -482,18 +508,26 @@ Cell counts
    * - Level
      - Planned cells
      - First synthesis
-   * - ``acl_column``, each of four (``CONTEXTS`` = 16)
-     - 24,000
-     - n/a
+   * - ``acl_column``, each of four
+     - 24,000 at 16 contexts, corrected to 34,000 at 20
+     - 29,503 at 16, 23,730 at 11, 34,212 at 20
    * - ``acl_head``
-     - 19,000
-     - n/a
+     - 19,000, corrected to 4,500
+     - 4,420
    * - ``ormara_acl``, own logic
-     - 10,000
-     - n/a
-   * - block (4 x 24,000 + 19,000 + 10,000)
-     - 125,000
-     - n/a
+     - 10,000, corrected to 2,400
+     - 2,340
+   * - block, four columns
+     - 125,000, corrected to 143,000
+     - 143,608 at 20 contexts
+
+The head is far below its estimate because its hash logic forms only the
+partial CRC bits that the Bloom screens use (eight bits of each source
+partial CRC and two of each destination one), and the top's own logic holds
+only the AXI4-Lite slave, the table master and the result return. Both
+planned sizes are corrected to the first synthesis. The counts are
+synthesized cells before scan, clock tree and repair buffers (register
+keeping on, RVT and LVT at the slow corner).
 
 Partition areas
 ~~~~~~~~~~~~~~~
