@@ -1,0 +1,32 @@
+# The router's own commands and options, behind the procedures that the layout scripts in flow/ call.
+
+proc route_on_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
+
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
+
+# bounds that the tree builder takes as options
+proc clock_tree_bounds {max_slew max_skew} {
+    list -max_slew $max_slew -max_skew $max_skew
+}
+
+proc wiring_faults {} {
+    check_wiring
+}
+
+# The router stops on overflow of a whole route by itself. An incremental route and a route over the derated
+# capacity where tracks are still free end quietly, so their messages are read: edges with more wires than tracks
+# are overflow.
+proc global_route_checked {report arguments} {
+    utl::teeStringBegin
+    global_route {*}$arguments
+    set messages [utl::teeStringEnd]
+    set last [lindex [regexp -all -inline {Overflow: [^\n]*} $messages] end]
+    if {[regexp {[1-9]\d* gcell edges have more wires than free tracks} $messages]
+            || [regexp {[1-9]\d* edges short of tracks} $last]} {
+        error "global routing overflows; the crowded places are in $report"
+    }
+}
