@@ -4,6 +4,7 @@ SHELL := /bin/bash
 LEVELS := acl_column acl_head ormara_acl
 PARTITIONS := acl_column acl_head
 STAGES := floorplan scan pins macros taps grid place
+ROUTE_STAGES := stitch cts groute route final
 BUILD := build
 
 # threshold flavours, in the order synthesis and layout read them
@@ -26,15 +27,52 @@ PREVIOUS_macros := pins
 PREVIOUS_taps := macros
 PREVIOUS_grid := taps
 PREVIOUS_place := grid
+PREVIOUS_stitch := place
+PREVIOUS_cts := stitch
+PREVIOUS_groute := cts
+PREVIOUS_route := groute
+PREVIOUS_final := route
 
-LAYOUT_COMMON := flow/libraries.tcl flow/open.tcl flow/save.tcl flow/plan.py tools/flow.mk
+# from the clock tree on, stages time and repair at the slow and the fast corner; views are written one corner a session
+CORNERS_cts := slow fast
+CORNERS_groute := slow fast
+CORNERS_route := slow fast
+CORNERS_final := slow fast
+VIEW_CORNERS := slow typical fast
+
+LAYOUT_COMMON := flow/libraries.tcl flow/open.tcl flow/save.tcl flow/plan.py flow/slots.toml tools/flow.mk
 OUTPUTS_place = $(BUILD)/$(1)/$(1).png $(BUILD)/$(1)/place.v
 INPUTS_place = constraints/$(1).func.sdc flow/checks.tcl flow/picture.tcl flow/cell_counts.py
+AFTER_place = $(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.log) && \
+  python3 flow/cell_counts.py $(BUILD)/$(1)/place.v > $(BUILD)/$(1)/place.counts.txt &&
 
-.PHONY: FORCE synth place $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES),$(stage)-$(level)))
+TIMING_INPUTS = constraints/$(1).func.sdc flow/constraints.tcl flow/report.tcl
+INPUTS_stitch = constraints/$(1).func.sdc flow/constraints.tcl
+OUTPUTS_stitch = $(BUILD)/$(1)/scan_chains.txt
+INPUTS_cts = $(TIMING_INPUTS)
+INPUTS_groute = $(TIMING_INPUTS)
+OUTPUTS_groute = $(BUILD)/$(1)/groute.congestion.rpt
+
+INPUTS_route = $(TIMING_INPUTS) flow/route_checks.tcl
+OUTPUTS_route = $(BUILD)/$(1)/route.drc.rpt
+
+# the final stage writes the layout for sign-off, then each corner's timing view, the GDS and a picture
+INPUTS_final = $(TIMING_INPUTS) $(BUILD)/$(1)/scan_chains.txt flow/chains.tcl flow/views.tcl flow/stream.py flow/picture.tcl flow/cell_counts.py
+OUTPUTS_final = $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1)_final.png $(BUILD)/$(1)/views/$(1).lef \
+  $(BUILD)/$(1)/views/$(1).v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib \
+  $(BUILD)/$(1)/views/$(1)_$(corner).spef)
+AFTER_final = $(foreach corner,$(VIEW_CORNERS),STAGE=views FROM=final CORNERS=$(corner) \
+    $(call layout,$(1),flow/views.tcl,$(BUILD)/$(1)/views.$(corner).log) &&) \
+  $(call stream,$(1),flow/stream.py,$(BUILD)/$(1)/stream.log) && \
+  FROM=final $(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.final.log) && \
+  python3 flow/cell_counts.py $(BUILD)/$(1)/views/$(1).v > $(BUILD)/$(1)/final.counts.txt &&
+
+.PHONY: FORCE synth place final $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES),$(stage)-$(level))) \
+  $(foreach level,$(PARTITIONS),$(foreach stage,$(ROUTE_STAGES),$(stage)-$(level)))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 place: $(foreach level,$(PARTITIONS),place-$(level))
+final: $(foreach level,$(PARTITIONS),final-$(level))
 
 # synthesis, rerun when the content of its inputs changes
 define synth_stage
@@ -55,16 +93,17 @@ $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(PREVIOUS_$(2)).stamp flow/$(2).tcl $(w
 	@$(STAMP) check $$@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(call OUTPUTS_$(2),$(1)) -- $$(filter-out FORCE,$$^) || { \
 	  start=$$$$(date +%s) && echo "$(2) $(1)" && \
 	  $(if $(wildcard flow/$(2).py),python3 flow/$(2).py $(1) &&) \
-	  STAGE=$(2) FROM=$(PREVIOUS_$(2)) $(call layout,$(1),flow/$(2).tcl,$(BUILD)/$(1)/$(2).log) && \
-	  $(if $(filter place,$(2)),$(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.log) && \
-	    python3 flow/cell_counts.py $(BUILD)/$(1)/place.v > $(BUILD)/$(1)/place.counts.txt &&) \
+	  STAGE=$(2) FROM=$(PREVIOUS_$(2)) $(if $(CORNERS_$(2)),CORNERS="$(CORNERS_$(2))") \
+	    $(call layout,$(1),flow/$(2).tcl,$(BUILD)/$(1)/$(2).log) && \
+	  $(call AFTER_$(2),$(1)) \
 	  echo "$(2) $(1): $$$$(( $$$$(date +%s) - start )) s" && \
 	  $(STAMP) write $$@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(call OUTPUTS_$(2),$(1)) -- $$(filter-out FORCE,$$^); }
 $(2)-$(1): $(BUILD)/$(1)/$(2).stamp
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_stage,$(level))))
-$(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+$(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES) $(ROUTE_STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
 # the top level on its L outline
 -include flow/top.mk
+include flow/ci.mk

@@ -13,6 +13,21 @@ foreach master $macro_masters {
     lappend libraries $platform/lib/NLDM/$master.lib
 }
 
+# every corner by threshold flavour; the sram liberty is one view for all corners
+set corner_libraries {}
+foreach {corner process} {slow SS typical TT fast FF} {
+    set files {}
+    foreach vt $::env(VT) {
+        foreach family {AO INVBUF OA SEQ SIMPLE} {
+            lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_2*.lib*]] 0]
+        }
+    }
+    foreach master $macro_masters {
+        lappend files $platform/lib/NLDM/$master.lib
+    }
+    dict set corner_libraries $corner $files
+}
+
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt $::env(VT) {
     lappend lefs $platform/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef

@@ -30,6 +30,18 @@ def glob_regex(pattern):
     return re.compile(out + r"\Z")
 
 
+def track_phase(master):
+    """The pin layer, and the offset modulo its pitch at which the macro's origin puts the pin centres on tracks."""
+    text = (plan.PLATFORM / "lef" / f"{master}.lef").read_text()
+    for pin, body in re.findall(r"PIN (\S+)(.*?)END \1", text, re.S):
+        if pin in ("VDD", "VSS"):
+            continue
+        layer, y0, y1 = re.search(r"LAYER (\S+) ;\s*RECT [\d.]+ ([\d.]+) [\d.]+ ([\d.]+)", body).groups()
+        offset, pitch = plan.TRACKS[layer]
+        return layer, round((offset - (float(y0) + float(y1)) / 2) % pitch, 3), pitch
+    sys.exit(f"macros: {master} has no signal pin")
+
+
 def main(level):
     config = plan.settings(level)
     macros = config["macros"]
@@ -56,14 +68,20 @@ def main(level):
         else:
             x = plan.snap_down(edge["east"] - channel - width - core[0], plan.SITE_WIDTH) + core[0]
             edge["east"] = x
-        total = height * len(found)
+        # The router reaches the macro pins only on tracks of their layer. The pins run to the macros' ends, so the
+        # macros of a stack stand a gap apart, or a wire to the lowest pin would pass too near the macro below.
+        layer, phase, pitch = track_phase(found[0])
+        if abs(height / pitch - round(height / pitch)) > 1e-6:
+            sys.exit(f"macros: {found[0]} is {height} um tall, off the {pitch} um pitch of {layer}")
+        step = height + plan.snap_up(macros["stack_gap"], pitch)
+        total = step * (len(found) - 1) + height
         if total > core[3] - core[1]:
             sys.exit(f"macros: a stack of {len(found)} {found[0]} is taller than the core")
         if stack["align"] == "north":
-            y = plan.snap_down(core[3] - total - core[1], plan.ROW_HEIGHT) + core[1]
+            y = plan.snap_down(core[3] - total - phase, pitch) + phase
         else:
-            y = core[1]
-        slots = [(round(x, 3), round(y + index * height, 3), stack["orientation"]) for index in range(len(found))]
+            y = plan.snap_up(core[1] - phase, pitch) + phase
+        slots = [(round(x, 3), round(y + index * step, 3), stack["orientation"]) for index in range(len(found))]
         stacks.append((stack["instances"], slots))
 
         # the pins are on the macro's west edge, which MY turns to the east

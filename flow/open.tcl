@@ -1,4 +1,7 @@
 source flow/libraries.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 set level $::env(LEVEL)
 set build build/$level
 set plan $build/plan
@@ -14,8 +17,17 @@ if {$::env(FROM) eq "synth"} {
     link_design $level
 } else {
     read_db $build/$::env(FROM).odb
-    foreach library $libraries {
-        read_liberty $library
+    if {[info exists ::env(CORNERS)]} {
+        define_corners {*}$::env(CORNERS)
+        foreach corner $::env(CORNERS) {
+            foreach library [dict get $corner_libraries $corner] {
+                read_liberty -corner $corner $library
+            }
+        }
+    } else {
+        foreach library $libraries {
+            read_liberty $library
+        }
     }
 }
 

@@ -3,5 +3,13 @@ set level $::env(LEVEL)
 foreach lef $lefs {
     read_lef $lef
 }
-read_def build/$level/place.def
-save_image -width 1600 build/$level/$level.png
+
+# the placed layout, or the wires of the stage named without the supply grid and fill
+if {[info exists ::env(FROM)]} {
+    read_def build/$level/$::env(FROM).def
+    save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+        -display_option {{Instances/Physical/Fill cell} false} build/$level/${level}_$::env(FROM).png
+} else {
+    read_def build/$level/place.def
+    save_image -width 1600 build/$level/$level.png
+}

@@ -1,0 +1,180 @@
+source flow/open.tcl
+source flow/constraints.tcl
+
+# scan flops by place
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    set off 0
+    foreach pattern $scan_keep_off {
+        if {[string match $pattern $name]} {
+            set off 1
+        }
+    }
+    if {!$off} {
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+if {$chains == 0 || [llength $flops] < 2 * $chains} {
+    error "[llength $flops] scan flops for $chains chains"
+}
+
+# Each chain takes a stripe of equal count across the die. It runs north through the stripe's west half and back
+# south through its east half, in bands that alternate direction, so that both ends lie near the south edge pins.
+set units [$block getDbUnitsPerMicron]
+set band [expr {round($scan_band * $units)}]
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+set orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set stripe [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    set half [expr {[llength $stripe] / 2}]
+    set order {}
+    foreach part [list [lrange $stripe 0 [expr {$half - 1}]] [lrange $stripe $half end]] north {1 0} {
+        set keyed {}
+        foreach flop $part {
+            lassign $flop inst x y
+            set row [expr {$y / $band}]
+            set along [expr {$row % 2 == $north ? $x : -$x}]
+            lappend keyed [list $inst [expr {$north ? $row : -$row}] $along]
+        }
+        foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+            lappend order [lindex $flop 0]
+        }
+    }
+    lappend orders $order
+}
+
+# an input buffer behind each scan_in pin, and each scan_out pin driven through its own buffer
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+proc pin_location {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+set listing [open $build/scan_chains.txt w]
+puts $listing "# chain position instance; every scan flop feeds the next from QN, so each inverts the shifted bit"
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set order [lindex $orders $chain]
+
+    set input [port_net $block "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[pin_location [$block findBTerm "scan_in\[$chain\]"]]
+    $buffer setPlacementStatus PLACED
+
+    set position 0
+    foreach flop $order {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $net
+        set qn [$flop findITerm QN]
+        set net [$qn getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_[$flop getName]"]
+            $qn connect $net
+        }
+        puts $listing "$chain $position [string map {\\ ""} [$flop getName]]"
+        incr position
+    }
+
+    # the port's own buffer, which drove it from a tie cell, now takes the chain's end
+    set output [port_net $block "scan_out\[$chain\]"]
+    set driver {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+        foreach iterm [$output getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+            }
+        }
+        set driver [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+        [$driver findITerm Y] connect $output
+        $driver setLocation {*}[pin_location [$block findBTerm "scan_out\[$chain\]"]]
+        $driver setPlacementStatus PLACED
+    }
+    set a [$driver findITerm A]
+    set tie [$a getNet]
+    $a disconnect
+    $a connect $net
+    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && ![llength [$tie getBTerms]]} {
+        set cell [[lindex [$tie getITerms] 0] getInst]
+        if {[string match TIE* [[$cell getMaster] getName]]} {
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $tie
+        }
+    }
+    puts "chain $chain: [llength $order] flops"
+}
+close $listing
+
+# Every port that switches meets only buffers or inverters inside, which the repairs keep. Synthesis leaves some
+# inputs on registers and logic.
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set cells [$net getITerms]
+    set buffered 1
+    foreach iterm $cells {
+        if {([$bterm getIoType] eq "INPUT" || [$iterm isOutputSignal])
+                && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 0
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$port_buffers]
+    set inner [odb::dbNet_create $block port_net_$port_buffers]
+    foreach iterm $cells {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    $buffer setLocation {*}[pin_location $bterm]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "port buffers: $port_buffers added"
+
+# scan enable, the reset and the new buffers by the ordinary repair of slew, load and fanout
+keep_port_buffers
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+source flow/save.tcl
