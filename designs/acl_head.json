@@ -48,6 +48,7 @@
       "rtl/acl_table_master.sv",
       "rtl/acl_result_return.sv",
       "rtl/ormara_acl.sv",
+      "tb/models/fakeram_256x128.v",
       "tb/acl_tb_pkg.sv",
       "tb/acl_tb_monitor.sv",
       "tb/ormara_acl_tb.sv"

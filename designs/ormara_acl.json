@@ -86,7 +86,9 @@
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "acl_head",
+    "acl_column"
   ],
   "platform": "asap7",
   "flow": {

@@ -18,6 +18,14 @@ sdc = ["constraints/acl_column.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
 # registered partition ports: each side keeps 290 ps of the cycle, the channel the rest
 [[timing.port]]
 name = "*"

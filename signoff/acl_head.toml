@@ -15,6 +15,10 @@ name = "shift"
 sdc = ["constraints/acl_head.shift.sdc"]
 
 [[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
