@@ -231,7 +231,7 @@ specification*, section "Floorplan".
      -
      - south
      - constant in each mode
-     - resets taken straight from the pins
+     - holds both synchronized resets released
    * - ``scan_in``
      - in
      - 8
@@ -1235,8 +1235,8 @@ Resets
 ``rst_n`` and ``rst_axi_n`` are asserted asynchronously. Each is released
 through a two-stage synchronizer in the top, so that the synchronized reset
 falls with the pin and rises at the second rising edge of its own clock
-after the pin rises. With ``test_mode`` at 1 both come straight from the
-pins. ``key_ready`` and ``vrd_valid`` are gated by the synchronized core
+after the pin rises. With ``test_mode`` at 1 both stay released, whatever
+the pins do. ``key_ready`` and ``vrd_valid`` are gated by the synchronized core
 reset, and ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
 ``axi_arready`` and ``axi_rvalid`` by the synchronized AXI reset. No
 handshake therefore completes while a reset is asserted, including the cycle

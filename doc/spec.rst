@@ -354,9 +354,9 @@ placement.
 
 Clock gates are ASAP7 ICG cells behind the ``acl_clock_gate`` wrapper, and
 ``scan_en`` drives the test enable of every one of them, so every gate is
-open during shift. ``test_mode`` bypasses the reset synchronizers in the top
-and the local reset register in each partition, so that the resets come
-straight from the ``rst_n`` and ``rst_axi_n`` pins during test. Chain hops
+open during shift. ``test_mode`` holds both synchronized resets of the top
+released, so that no path runs from a reset pin to the synchronous resets in
+any mode, and it bypasses the local reset register in each partition. Chain hops
 between partitions join different clock trees and may need hold buffers or
 lockup latches.
 

@@ -17,6 +17,8 @@ module acl_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage_q[1];
+  // test mode holds the reset released rather than passing the pin through, so that no path runs from the reset
+  // pin to the synchronous resets in any mode
+  assign rst_out_n = stage_q[1] | test_mode;
 
 endmodule

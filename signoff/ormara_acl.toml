@@ -39,7 +39,7 @@ name = "acl_column"
 lef = "build/ormara_acl/abstract/acl_column.lef"
 gds = "build/acl_column/final.gds"
 
-# reset pins, synchronized inside; scan pins in capture mode
+# reset pins, synchronized inside; scan pins in capture mode, whose outputs carry no data until shift
 [[timing.port]]
 name = "rst_*"
 modes = ["func"]
@@ -49,7 +49,7 @@ input_ns = [0.0, 0.420]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
+output_ns = [0.0, 0.100]
 
 # scan shift runs at 100 MHz; every port keeps at least the tightest functional budget
 [[timing.port]]
