@@ -40,7 +40,8 @@ CORNERS_route := slow fast
 CORNERS_final := slow fast
 VIEW_CORNERS := slow typical fast
 
-LAYOUT_COMMON := flow/libraries.tcl flow/open.tcl flow/save.tcl flow/plan.py flow/slots.toml tools/flow.mk
+LAYOUT_COMMON := flow/libraries.tcl flow/open.tcl flow/save.tcl flow/plan.py flow/slots.toml tools/flow.mk \
+  tools/layout_hooks.tcl
 OUTPUTS_place = $(BUILD)/$(1)/$(1).png $(BUILD)/$(1)/place.v
 INPUTS_place = constraints/$(1).func.sdc flow/checks.tcl flow/picture.tcl flow/cell_counts.py
 AFTER_place = $(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.log) && \
@@ -52,12 +53,12 @@ OUTPUTS_stitch = $(BUILD)/$(1)/scan_chains.txt
 INPUTS_cts = $(TIMING_INPUTS)
 INPUTS_groute = $(TIMING_INPUTS)
 OUTPUTS_groute = $(BUILD)/$(1)/groute.congestion.rpt
-
 INPUTS_route = $(TIMING_INPUTS) flow/route_checks.tcl
 OUTPUTS_route = $(BUILD)/$(1)/route.drc.rpt
 
 # the final stage writes the layout for sign-off, then each corner's timing view, the GDS and a picture
-INPUTS_final = $(TIMING_INPUTS) $(BUILD)/$(1)/scan_chains.txt flow/chains.tcl flow/views.tcl flow/stream.py flow/picture.tcl flow/cell_counts.py
+INPUTS_final = $(TIMING_INPUTS) $(BUILD)/$(1)/scan_chains.txt flow/chains.tcl flow/views.tcl flow/stream.py \
+  flow/picture.tcl flow/cell_counts.py
 OUTPUTS_final = $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1)_final.png $(BUILD)/$(1)/views/$(1).lef \
   $(BUILD)/$(1)/views/$(1).v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib \
   $(BUILD)/$(1)/views/$(1)_$(corner).spef)
@@ -107,3 +108,4 @@ $(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES) $(ROUTE_STAGES),$(eval $
 # the top level on its L outline
 -include flow/top.mk
 include flow/ci.mk
+include flow/targets.mk

@@ -35,7 +35,7 @@ ci:
 
 # python tests; pytest's exit 5 (nothing collected) fails the step like any other
 ci-pytest:
-	python3 -m pytest -q tests/model tests/floorplan
+	python3 -m pytest -q tests/model tests/floorplan tests/targets
 
 # testbench at every level, and mutants once CI_CHECKS (or CI_CHECKS_LEVEL for one level) names them
 $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
