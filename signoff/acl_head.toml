@@ -45,6 +45,17 @@ output_ns = [0.0, 0.550]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# the head starts every walk at tuple (0,7) with no best rule and no error, so these spine fields leave it constant
+[[allow]]
+what = "constant_output"
+names = ["sp_out_data[144]", "sp_out_data[145]", "sp_out_data[146]", "sp_out_data[147]", "sp_out_data[148]", "sp_out_data[149]", "sp_out_data[150]", "sp_out_data[151]", "sp_out_data[152]", "sp_out_data[153]", "sp_out_data[154]", "sp_out_data[155]", "sp_out_data[156]", "sp_out_data[157]", "sp_out_data[158]", "sp_out_data[159]", "sp_out_data[160]", "sp_out_data[161]", "sp_out_data[162]", "sp_out_data[163]"]
+reason = "walk position, done, best rule and error of a new walk are fixed at the head; the columns update them"
+
+[[allow]]
+what = "constant_output"
+names = ["vrd_data[0]", "vrd_data[1]", "vrd_data[2]"]
+reason = "reserved bits of the verdict word, zero by the interface"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -28,16 +28,18 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# hardened partitions, from their own layouts
+# hardened partitions, from their own routed layouts and the timing views written from them
 [[macro]]
 name = "acl_head"
-lef = "build/ormara_acl/abstract/acl_head.lef"
+lef = "build/acl_head/views/acl_head.lef"
 gds = "build/acl_head/final.gds"
+lib = { slow = "build/acl_head/views/acl_head_slow.lib", typical = "build/acl_head/views/acl_head_typical.lib", fast = "build/acl_head/views/acl_head_fast.lib" }
 
 [[macro]]
 name = "acl_column"
-lef = "build/ormara_acl/abstract/acl_column.lef"
+lef = "build/acl_column/views/acl_column.lef"
 gds = "build/acl_column/final.gds"
+lib = { slow = "build/acl_column/views/acl_column_slow.lib", typical = "build/acl_column/views/acl_column_typical.lib", fast = "build/acl_column/views/acl_column_fast.lib" }
 
 # reset pins, synchronized inside; scan pins in capture mode, whose outputs carry no data until shift
 [[timing.port]]
@@ -63,6 +65,11 @@ output_ns = [0.0, 0.340]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[allow]]
+what = "constant_output"
+names = ["vrd_data[0]", "vrd_data[1]", "vrd_data[2]"]
+reason = "reserved bits of the verdict word, zero by the interface"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
