@@ -58,3 +58,26 @@ dict for {chain order} $stitched {
         lappend faults "chain $chain holds [llength $traced] flops, not the [llength $order] stitched in order"
     }
 }
+
+# and every scan flop on one
+set ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+if {[dict size $stitched] != $ports} {
+    lappend faults "[dict size $stitched] chains stitched for $ports scan inputs"
+}
+set chained [llength [concat {*}[dict values $stitched]]]
+set flops 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set off 0
+    foreach pattern $scan_keep_off {
+        if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+            set off 1
+        }
+    }
+    incr flops [expr {!$off}]
+}
+if {$chained != $flops} {
+    lappend faults "$chained flops on the chains of $flops scan flops"
+}

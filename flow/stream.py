@@ -50,6 +50,9 @@ for index in layout.layer_indexes():
         copied += shapes.size()
         top.shapes(layout.layer(info.layer, DRAWN)).insert(shapes)
 
-layout.write(str(build / "final.gds"))
+# without a time stamp, so that the same layout streams to the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(str(build / "final.gds"), save)
 print(f"stream: {level}: {top.child_instances()} instances, {len(empty)} empty masters ({', '.join(empty)}), "
       f"{copied} pin shapes copied to datatype {DRAWN}")
