@@ -76,3 +76,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+[[coverage.exclude]]
+module = "acl_column_entry"
+text = ["assign column = head_s[0] ? rotated_mask[15:8] : rotated_mask[7:0];"]
+reason = "the spine carries s = 2k into column k, since a hand-off follows a hit in class 2k-1; the odd arm serves no input"
+
+[[coverage.exclude]]
+module = "acl_column_table"
+text = ["if (wait_count != WAIT_W'(TABLE_WAIT_LIMIT)) begin"]
+reason = "at the wait limit the bank is withheld from issue and the access is granted in the same cycle, so the count never stays at the limit"
