@@ -109,3 +109,4 @@ $(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES) $(ROUTE_STAGES),$(eval $
 -include flow/top.mk
 include flow/ci.mk
 include flow/targets.mk
+include flow/signoff.mk

@@ -2,11 +2,11 @@
 
 include tools/equiv.mk tools/xcheck.mk
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage
 CI_JOBS ?= 8
 
 # mutants once, at the top, whose RTL is every module: the partitions run the same bench
-CI_CHECKS_ormara_acl ?= lock,design,bench,mutants
+CI_CHECKS_ormara_acl ?= lock,design,bench,coverage,mutants
 CI_LOGS := $(BUILD)/ci
 CI_STEPS := pytest $(addprefix bench-,$(LEVELS)) place-acl_column equiv-acl_column test-equiv \
   $(addprefix early-,$(LEVELS)) floorplan-acl_column xcheck test-xcheck
