@@ -50,7 +50,7 @@ def main():
     # west: each port on the track of the same-named pin of the facing partition
     for group in [group for group in settings["group"] if group["edge"] == "west"]:
         slot = layout["slots"][group["facing"]]
-        partition = lef_pins(plan.build(LEVEL) / "abstract" / f"{slot['cell']}.lef")
+        partition = lef_pins(plan.build(slot["cell"]) / "views" / f"{slot['cell']}.lef")
         for name in pins.expand(group["ports"], bits, taken):
             if name not in partition:
                 sys.exit(f"pins: {group['facing']} has no pin {name}")

@@ -100,7 +100,8 @@ def main():
         return " ".join(f"{x:.3f} {y:.3f}" for x, y in points)
 
     lines = [f"set die_outline {{{flat(outline)}}}", f"set core_outline {{{flat(inner)}}}",
-             f"set notch {{{quarter_x:.3f} {quarter_y:.3f} {width:.3f} {height:.3f}}}", "set slots {"]
+             f"set notch {{{quarter_x:.3f} {quarter_y:.3f} {width:.3f} {height:.3f}}}",
+             f"set spine_channel {{{flat([[0.0, channel_south], [width, quarter_y]])}}}", "set slots {"]
     for name, slot in slots.items():
         lines.append(f"    {{{name} {slot['origin'][0]:.3f} {slot['origin'][1]:.3f} {slot['orientation']}}}")
     lines.append("}")

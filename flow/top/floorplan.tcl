@@ -3,8 +3,12 @@ set level $::env(LEVEL)
 set build build/$level
 set plan $build/plan
 
-foreach lef [concat $lefs [lsort [glob $build/abstract/*.lef]]] {
+foreach lef $lefs {
     read_lef $lef
+}
+# the routed partitions' abstracts
+foreach partition {acl_column acl_head} {
+    read_lef build/$partition/views/$partition.lef
 }
 foreach library $libraries {
     read_liberty $library
@@ -21,15 +25,16 @@ source $plan/floorplan.tcl
 initialize_floorplan -die_area $die_outline -core_area $core_outline -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# the routers' grid covers the die's bounding box, so the notch also gets a routing obstruction on every layer
+# The routers' grid covers the die's bounding box, so the notch also gets a routing obstruction on every layer.
+# The global placer spreads cells over that box too, and a placement blockage keeps them out of the notch.
 set dbu [$block getDbUnitsPerMicron]
-lassign $notch x0 y0 x1 y1
+lassign [lmap value $notch {expr {round($value * $dbu)}}] x0 y0 x1 y1
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
     }
 }
+odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 
 report_design_area
 source flow/save.tcl

@@ -13,4 +13,35 @@ foreach inst [$block getInsts] {
         error "partition [$inst getName] has no slot"
     }
 }
+
+# The spine channel is for the wires between the partitions, and its rows for their repeaters: a soft blockage
+# keeps the top's own logic in the top region at placement, and lets the repairs put buffers there.
+set units [$block getDbUnitsPerMicron]
+lassign [lmap value $spine_channel {expr {round($value * $units)}}] x0 y0 x1 y1
+[odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+
+# The port gates of key_ready and vrd_valid stand in the west strip by their pins. The synchronizer that drives
+# them is fenced in the strip at the verdict pins, whose output budget is the tighter, and reaches key_ready and
+# the reset pin from there within their budgets.
+set box [[lindex [[$block findBTerm $macros_synchronizer_port] getBPins] 0] getBBox]
+set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+set core [$block getCoreArea]
+set west_edge [expr {round($floorplan_west_strip * $units)}]
+set half [expr {round($macros_fence_height * $units / 2)}]
+set fence [odb::dbRegion_create $block port_synchronizer]
+$fence setRegionType EXCLUSIVE
+set low [expr {max([$core yMin], $middle - $half)}]
+odb::dbBox_create $fence [$core xMin] $low $west_edge [expr {$low + 2 * $half}]
+set group [odb::dbGroup_create $fence port_synchronizer]
+set fenced 0
+foreach inst [$block getInsts] {
+    if {[string match $macros_port_synchronizer [string map {\\ ""} [$inst getName]]]} {
+        $group addInst $inst
+        incr fenced
+    }
+}
+if {!$fenced} {
+    error "no instance matches $macros_port_synchronizer"
+}
+puts "fence port_synchronizer: $fenced cells in the west strip from y [expr {double($low) / $units}]"
 source flow/save.tcl
