@@ -9,7 +9,7 @@ signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || status=1; \
 	done; \
-	python3 scripts/check_floorplan.py --stitched $(LEVELS) || status=1; \
+	python3 scripts/check_floorplan.py $(LEVELS) || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status

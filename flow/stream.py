@@ -12,6 +12,13 @@ import plan  # noqa: E402
 
 DRAWN = 0
 
+
+def fail(message):
+    """KLayout drops the message of sys.exit and ends with status 0, so the fault is printed and the status set."""
+    print(f"stream: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 level = globals()["level"]
 build = pathlib.Path("build") / level
 cells = [plan.PLATFORM / "gds" / f"asap7sc7p5t_28_{vt.removesuffix('VT')}_220121a.gds" for vt in os.environ["VT"].split()]
@@ -32,14 +39,14 @@ layout = pya.Layout()
 layout.read(str(build / "final.def"), options)
 top = layout.top_cell()
 if top.name != level:
-    sys.exit(f"stream: the DEF's top cell is {top.name}, not {level}")
+    fail(f"the DEF's top cell is {top.name}, not {level}")
 
 # every placed master needs a layout, but the srams, which have none in the platform
 empty = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()
                 if layout.cell(instance.cell_index).is_empty()})
 missing = [name for name in empty if not name.startswith("fakeram")]
 if missing:
-    sys.exit(f"stream: no layout for {', '.join(missing[:5])}")
+    fail(f"no layout for {', '.join(missing[:5])}")
 
 # port pins on the drawn datatype too, which the deck reads
 copied = 0

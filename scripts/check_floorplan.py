@@ -641,7 +641,7 @@ def main():
     args = parser.parse_args()
 
     flow = pathlib.Path(args.flow)
-    lefs = platform_lefs() + (args.lef if args.lef is not None else sorted(glob.glob(f"build/{TOP}/abstract/*.lef")))
+    lefs = platform_lefs() + (args.lef if args.lef is not None else sorted(glob.glob("build/*/views/*.lef")))
     report = Report()
     try:
         masters, vias, sites = read_lefs(lefs)
