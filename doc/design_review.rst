@@ -29,7 +29,7 @@ reset is asserted.
      - The column's local tuple number is XORed into bits [9:6] of both
        slot numbers.
      - model tests, and ``test=load``, whose rule set holds this rule and keys that hit it
-     - not run yet
+     - pass: both markers of the rule in different slots (777 and 265), 267 keys hit it
    * - R2
      - With one slot per entry, 100 entries in a column lose about 5, 256
        lose 30 and 512 lose 109. A 100-rule host ACL puts 200 entries in
@@ -41,7 +41,7 @@ reset is asserted.
        rules hidden by rejected markers, and the testbench searches only
        placed rules.
      - model tests (load report), ``test=load``
-     - not run yet
+     - pass: 421 to 435 entries per column for the three mixes
    * - R3
      - Under ``test=worst`` each of three columns needs two probes per
        cycle, the dual-issue limit. About 12.5 of 16 contexts are busy and
@@ -56,7 +56,7 @@ reset is asserted.
        specified as dual issue.
      - ``test=worst`` (goal 595 Mpps), and ``test=update`` for writes under
        traffic
-     - not run yet
+     - pass at 20 contexts: 595.14 Mpps; 16 contexts gave 593.3 (runs/contexts.rst)
    * - R4
      - The class-0 screen uses 16 of its 256 words. With 60 rules inside
        10.0.0.0/8, key 10.9.9.9 to 10.200.1.1 needs six probes in
@@ -66,7 +66,7 @@ reset is asserted.
        requirements. The limit is stated in the specification and the
        workload keeps to four probes per column.
      - ``test=traffic`` (rate and probes per column, recorded)
-     - not run yet
+     - recorded: 783.7 Mpps, 3.06 probes per walk in u_col0
    * - R5
      - With ``vrd_ready`` registered, the head either sends a verdict twice
        or loses one when ready falls. Between partitions, registers at both
@@ -79,7 +79,7 @@ reset is asserted.
        words.
      - ``test=backpressure`` (random and long verdict back-pressure, every
        tag checked once)
-     - not run yet
+     - pass: key_ready stalled up to 1,034 cycles, every tag once
    * - R6
      - With equal rows a 420 x 376 um box has its quarter line at
        y = 188 um, inside the spine channel (182 to 194 um), so 6 um of the
@@ -89,7 +89,7 @@ reset is asserted.
        the channel lies wholly in the south half.
      - ``scripts/check_floorplan.py`` (no cell, pin, wire or channel in the
        north-east quarter)
-     - not run yet
+     - pass on the routed top: nothing east of x 288 and north of y 196 um
    * - R7
      - ``rst_n`` falls mid-cycle while ``key_valid`` and a registered
        ``key_ready`` are high. The parser counts the key as taken and the
@@ -101,7 +101,7 @@ reset is asserted.
        reset.
      - bench assertion in every run, ``test=core_reset``,
        ``test=axi_reset``
-     - not run yet
+     - pass in all nine runs
    * - R8
      - A core reset during a table command clears the master, no
        acknowledge comes and BVALID never rises. After an AXI reset alone, a
@@ -114,7 +114,7 @@ reset is asserted.
        outstanding when the core reset asserts.
      - ``test=core_reset`` and ``test=axi_reset`` (each reset alone with a
        command outstanding, and an access in the first cycle after it)
-     - not run yet
+     - pass: SLVERR on a cut command, no phantom command after an AXI reset
    * - R9
      - The kit's fakeram models write ``wd_in | mem[addr]`` and drive X on
        ``rd_out`` while ``ce_in`` is low. In a four-state run every swept
@@ -125,19 +125,19 @@ reset is asserted.
        the word and read data is valid only in the cycle after a read,
        named as each macro's model. The design registers read data in that
        cycle.
-     - ``scripts/xcheck_reset`` (planned), ``test=update`` (entries
+     - ``make xcheck`` (four-state reset simulation), ``test=update`` (entries
        rewritten)
-     - not run yet
+     - pass: make xcheck finds no unknown control output; test=update passes
    * - Risk
      - The SRAM inputs need about 50 ps of hold at every corner.
      - not rated
      - Hold buffers on the issue-to-address paths.
      - layout runs (hold buffers at the SRAM inputs)
-     - not run yet
+     - pass: sign-off hold +8.4 ps (column), +6.3 ps (head) at FF
    * - Risk
      - The spine channel over ``u_col2`` is about 85% full at 12 um.
      - not rated
      - None planned. The block specification counts the busiest cut at 377
        wires against 437 tracks (86%), and the global route decides.
      - layout runs (channel fill over ``u_col2`` at global route)
-     - not run yet
+     - channel at most 58% of tracks at its fullest cut; routed with no overflow

@@ -585,6 +585,15 @@ channel width (12 um) along the north edge completes the north half to
 channel's top edge (y = 194 um) and east of ``u_col1`` (x = 210 um), and the
 L covers 420 x 388 - 210 x 194 = 122,220 um\ :sup:`2`.
 
+The first layout follows the same rules with the measured areas. The column
+at 20 contexts needs 133.6 x 182.0 um at 54% (its cells cover 8,445
+um\ :sup:`2` after repair, against 3,840 planned), and the head 73.5 x
+182.0 um at 52%. With 12 um channels the north row is 2 x 133.6 + 12 +
+the margins, so the quarter line moves to x = 288 um, and the box is 576 x
+392 um (the north strip is 12 um of rows plus the 2.16 um core margin).
+The top region fills the rest of the south row. ``scripts/check_floorplan.py``
+holds the layout to these rules.
+
 Pins
 ~~~~
 
