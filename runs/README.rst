@@ -1,0 +1,102 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slacks are sign-off's where the row names a sign-off
+run, else the flow's own report at the slow corner (setup) and fast corner (hold). Overflow counts global-route
+edges with more wires than free tracks. Area is standard-cell area without taps, fill and macros. The records
+beside this file give cause, fix and figures of the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 9 9 9 9 7 10 11
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - placement (16 contexts)
+     - 4b30614
+     - acl_column
+     - global placement
+     - +63.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,943
+   * - placement
+     - 4b30614
+     - acl_head
+     - global placement
+     - +59.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - placement
+     - 4b30614
+     - ormara_acl
+     - global placement
+     - -215.8
+     - -1,009.5
+     - n/a
+     - n/a
+     - n/a
+     - 390
+   * - column-signoff-1
+     - 0feeb70
+     - acl_column
+     - sign-off
+     - +33.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 8,445
+   * - head sign-off (record)
+     - a2693a0
+     - acl_head
+     - sign-off, PASS
+     - +76.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 1,162
+   * - column sign-off (record)
+     - a2693a0
+     - acl_column
+     - sign-off, PASS
+     - +32.6
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 8,522
+   * - top-signoff-1
+     - 3028219
+     - ormara_acl
+     - sign-off, stopped after ir
+     - +14.4
+     - 0
+     - +8.0
+     - 0
+     - n/a
+     - 784
+   * - flat-timing
+     - f9b80d3
+     - block
+     - flat timing
+     - +20.5
+     - 0
+     - +1.8
+     - n/a
+     - n/a
+     - n/a
