@@ -28,18 +28,25 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# Outputs of the head that tie cells drive: the spine fields of a new walk and the verdict's reserved bits. Its
+# timing view gives them a constant function and no clock, so the search takes them for asynchronous inputs.
+[[crossing]]
+scheme = "static"
+from = ["u_head.sp_out_data", "u_head.vrd_data"]
+reason = "constant outputs of the head: walk position (0,7), done, best rule and error of a new walk, and the verdict's reserved bits"
+
 # hardened partitions, from their own routed layouts and the timing views written from them
 [[macro]]
 name = "acl_head"
 lef = "build/acl_head/views/acl_head.lef"
 gds = "build/acl_head/final.gds"
-lib = { slow = "build/acl_head/views/acl_head_slow.lib", typical = "build/acl_head/views/acl_head_typical.lib", fast = "build/acl_head/views/acl_head_fast.lib" }
+lib = { slow = "build/ormara_acl/partitions/acl_head_slow.lib", typical = "build/ormara_acl/partitions/acl_head_typical.lib", fast = "build/ormara_acl/partitions/acl_head_fast.lib" }
 
 [[macro]]
 name = "acl_column"
 lef = "build/acl_column/views/acl_column.lef"
 gds = "build/acl_column/final.gds"
-lib = { slow = "build/acl_column/views/acl_column_slow.lib", typical = "build/acl_column/views/acl_column_typical.lib", fast = "build/acl_column/views/acl_column_fast.lib" }
+lib = { slow = "build/ormara_acl/partitions/acl_column_slow.lib", typical = "build/ormara_acl/partitions/acl_column_typical.lib", fast = "build/ormara_acl/partitions/acl_column_fast.lib" }
 
 # reset pins, synchronized inside; scan pins in capture mode, whose outputs carry no data until shift
 [[timing.port]]
@@ -68,14 +75,19 @@ load_ff = 4
 
 [[allow]]
 what = "constant_output"
-names = ["vrd_data[0]", "vrd_data[1]", "vrd_data[2]"]
-reason = "reserved bits of the verdict word, zero by the interface"
+names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "the slave answers OKAY or SLVERR to writes and OKAY to reads, so these response bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within it is ignored"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_head/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after global placement, with the top's own segment ahead of u_head, whose scan inputs carry data only in shift; the RTL ties scan_out low"
 
 [[coverage.exclude]]
 module = "acl_column_entry"
