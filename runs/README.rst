@@ -100,3 +100,13 @@ beside this file give cause, fix and figures of the runs that decided something.
      - n/a
      - n/a
      - n/a
+   * - top sign-off (record)
+     - 885d384
+     - ormara_acl
+     - sign-off, PASS
+     - +11.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 784

@@ -10,11 +10,11 @@ while no key needs more than four probes in a column.
 
 ![routed top level](runs/ormara_acl.png)
 
-**The block is not signed off.** Both partitions pass a whole run of the sign-off command (SIGNOFF PASS for
-`acl_head` and `acl_column`, runs/README.rst). The top level is routed to GDS on their views and its flat timing
-passes; its whole run is in `signoff/pending` with what it still misses. The figures below come from commit
-`35a7b9b` and the runs named there. `doc/spec.rst` is the specification, `doc/interface.rst` the interface and
-`doc/design_review.rst` the review table.
+**The block is not signed off.** Every level passes a whole run of the sign-off command (SIGNOFF PASS for
+`acl_head`, `acl_column` and `ormara_acl`, runs/README.rst), and the project's own checks pass but one: the block
+holds 212,731 placed cells against the specification's "about 125,000" (`signoff/pending`). The B-stepping ECO is
+not started. The figures below come from commit `d34ffa4` and the runs named there. `doc/spec.rst` is the
+specification, `doc/interface.rst` the interface and `doc/design_review.rst` the review table.
 
 RTL freeze: commit `069f48c`. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -22,8 +22,8 @@ RTL freeze: commit `069f48c`. Later RTL changes need a reason from a report, a r
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 25 ps) | 0.840 ns | column +32.6 ps, head +76.3 ps, top +14.4 ps; flat +20.5 ps | sign-off; `make flat-timing` | met |
-| Hold at SS and FF (5 ps) | no negative slack | column +11.8 ps, head +6.3 ps, top +8.0 ps; flat +1.8 ps | sign-off; `make flat-timing` | met |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 25 ps) | 0.840 ns | column +32.6 ps, head +76.3 ps, top +11.0 ps; flat +20.5 ps | sign-off; `make flat-timing` | met |
+| Hold at SS and FF (5 ps) | no negative slack | column +11.8 ps, head +6.3 ps, top +8.3 ps; flat +1.8 ps | sign-off; `make flat-timing` | met |
 | Sustained throughput | 595 Mpps | 828.2 Mpps (`test=workload`) | bench | met in simulation |
 | Worst case, four probes in each of three columns | 595 Mpps | 595.14 Mpps (`test=worst`, 20,000 keys) | bench; runs/contexts.rst | met in simulation |
 | Ordinary traffic | recorded | 783.7 Mpps; 3.06, 2.36, 2.10 and 1.94 probes per walk in `u_col0` to `u_col3` | bench | recorded |
@@ -35,8 +35,8 @@ RTL freeze: commit `069f48c`. Later RTL changes need a reason from a report, a r
 | Channels between partitions | at most 12 um | 11.88 to 11.99 um | `scripts/check_floorplan.py` | met |
 | Routing layers | partitions M6, top M7 | M6 and M7 | sign-off routing; `scripts/check_floorplan.py` | met |
 | L outline | north-east quarter left free, no pins on notch edges | nothing east of x 288 um and north of y 196 um; 576 x 392 um box | `scripts/check_floorplan.py` | met |
-| Static IR drop | 1.0% per partition, 2.0% top | column 0.31%, head 0.23%; top 3.74% before the grid change, rerun open | sign-off | open at the top |
-| DRC and LVS | no error beyond a stock block's | partitions: none beyond stock, LVS clean | sign-off | open at the top |
+| Static IR drop | 1.0% per partition, 2.0% top | column 0.31%, head 0.23%, top 1.13% | sign-off | met |
+| DRC and LVS | no error beyond a stock block's | none beyond stock at every level, LVS clean | sign-off | met |
 | Scan | full scan, eight chains per level joined at the top | 6,225 to 6,231 flops a chain through the top; every bit and inversion right | `make scan-shift` | met |
 | Reset behaviour | no unknown control output after either reset | none | `make xcheck` | met |
 | Coverage and mutants | 90% lines and branches; 26/30 and 14/20 | 100% lines, 98.6% or more branches; 30/30, 28/30, 28/30 and 20/20, 18/20, 18/20 | sign-off; runs/coverage-mutants.rst | met |
@@ -45,9 +45,6 @@ RTL freeze: commit `069f48c`. Later RTL changes need a reason from a report, a r
 
 ## What is open
 
-- The top level's whole sign-off run. Its first run failed structure, crossings, constrained, equiv, rtl and ir;
-  the fixes are in (runs/top-signoff-1.rst) and the rerun's verdict stands in `signoff/pending`. DRC, LVS and
-  the block's `levels` check have not yet been read at the top.
 - The block holds 212,731 placed cells against the specification's 125,000. The column needs 20 contexts (34,212
   synthesized cells, against 24,000 planned at 16) for the worst-case rate of 595 Mpps (runs/contexts.rst), and
   repair, clock-tree and hold buffers add about 45% in layout. The head (4,420) and the
