@@ -247,13 +247,29 @@ specification*, section "Floorplan".
      - output 420 ps
      - scan chain outputs
 
+Clock alignment
+~~~~~~~~~~~~~~~
+
+The chip divides ``clk`` by two outside the block and brings the result in
+on ``clk_axi``. Each rising edge of ``clk_axi`` must reach its port within
+30 ps of the ``clk`` edge that it coincides with, early or late, in both
+modes. The constraints add these 30 ps to the clock uncertainty of every
+path between the two clocks, in both directions (55 ps for setup, 35 ps for
+hold), because a port-level timing view shows none of these paths to the
+integrator.
+
+Modes
+~~~~~
+
 In mode ``func``, ``scan_en`` and ``test_mode`` are 0, and the reset inputs
 are asynchronous. The constraints bound their wires with a maximum delay of
 one core cycle rather than excluding them. In mode ``shift`` both
-``scan_en`` and ``test_mode`` are 1, ``clk`` and ``clk_axi`` carry the
-100 MHz scan clock, and every other budget applies against that clock, with
-420 ps of input delay on the resets, which then come straight from the
-pins.
+``scan_en`` and ``test_mode`` are 1, and ``clk`` and ``clk_axi`` carry the
+100 MHz scan clock, timed as two clocks of one waveform so that the skew
+between the ports can be set. Every other budget applies against the scan
+clock of the port's own domain (the AXI ports and ``rst_axi_n`` against
+``clk_axi``), with 420 ps of input delay on the resets, which then come
+straight from the pins.
 
 Drive and load
 ~~~~~~~~~~~~~~
@@ -630,7 +646,8 @@ Column
      - [0] raw write. Other bits 0.
    * - 0x1004 ``PROBE_COUNT``
      - RO, write clears
-     - probes issued, second-slot reads included
+     - probe reads issued, second-slot reads included. A walk that shares
+       another walk's probes adds none.
    * - 0x1005 ``WALK_COUNT``
      - RO, write clears
      - walks that took a context
@@ -654,7 +671,10 @@ check bits in the top byte of lane 3.
 
 An entry write or read waits for a cycle in which no probe is issued to its
 bank. After 4 cycles of waiting, the bank is withheld from issue for one
-cycle, so the access is never held longer.
+cycle, so the access is never held longer, whatever flow of probes the bank
+sees. With ``tp_ack`` within 32 cycles of ``tp_req``, an entry command of
+four lanes ends with its B response within 96 ``clk_axi`` cycles of the
+``CMD_GO`` write, hand-over and response included.
 
 
 Table formats
@@ -1232,15 +1252,22 @@ most one request outstanding in the whole block.
 Resets
 ------
 
-``rst_n`` and ``rst_axi_n`` are asserted asynchronously. Each is released
-through a two-stage synchronizer in the top, so that the synchronized reset
-falls with the pin and rises at the second rising edge of its own clock
-after the pin rises. With ``test_mode`` at 1 both stay released, whatever
-the pins do. ``key_ready`` and ``vrd_valid`` are gated by the synchronized core
-reset, and ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
-``axi_arready`` and ``axi_rvalid`` by the synchronized AXI reset. No
-handshake therefore completes while a reset is asserted, including the cycle
-in which it asserts.
+``rst_n`` and ``rst_axi_n`` are asserted asynchronously. Each is captured
+by a two-stage synchronizer in the top whose stages have an asynchronous
+clear, and its output passes through two plain flip-flops of the same clock.
+The synchronized reset therefore asserts at the second rising edge of its
+own clock after the pin falls and releases at the fourth rising edge after
+the pin rises, and every register of the domain sees both at a clock edge.
+A pulse on the pin shorter than a cycle still resets the domain. With
+``test_mode`` at 1 both stay released, whatever the pins do.
+
+``key_ready`` and ``vrd_valid`` are gated by the synchronized core reset, and
+``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready`` and
+``axi_rvalid`` by the synchronized AXI reset. A handshake can still complete
+at the first and second rising edges after the pin falls. Its key or
+transfer is then dropped with the rest of the work in flight, as if it had
+been taken before the pin fell. From the edge after the synchronized reset
+asserts until the edge at which it releases, no handshake completes.
 
 Init sweep
 ~~~~~~~~~~
@@ -1265,9 +1292,10 @@ Each reset alone
    * - Case
      - Outcome
    * - ``rst_n`` asserted with keys flowing
-     - ``key_ready`` and ``vrd_valid`` fall at once. Every walk in flight is
-       dropped, and keys taken before the reset that have no verdict yet get
-       none. A verdict that was offered and not taken is withdrawn.
+     - ``key_ready`` and ``vrd_valid`` fall after the second rising edge of
+       ``clk`` after the pin falls. Every walk in flight is dropped, and keys
+       taken up to that edge that have no verdict yet get none. A verdict
+       that was offered and not taken is withdrawn.
    * - ``rst_n`` asserted with a table command outstanding
      - The command ends with SLVERR, and the sweep clears any part of it
        that was written.
@@ -1339,6 +1367,13 @@ Requests that meet
      - The write waits for a cycle without a probe on that bank, withholding
        the bank from issue for one cycle after 4 cycles of waiting. A table
        read waits in the same way.
+   * - Equal keys in one column
+     - A key that is allocated while an equal walk (same source,
+       destination, position, best rule and error flag) still waits for its
+       first probe result shares that walk's probes and finishes with it.
+       Its verdict is the first walk's, with its own tag. A walk allocated
+       before a table write to the column is not shared by a key allocated
+       after it, so such a key never takes results read before the write.
    * - Entry write and a walk on the same entry
      - A probe sees the whole old word or the whole new word, never a mix,
        because the 128-bit word is written in one cycle with lane 3.

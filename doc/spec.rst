@@ -182,8 +182,18 @@ ready contexts per cycle, oldest first among all ready contexts, on
 different banks. Each bank pipe stands beside the pins of its SRAM, so that
 only the hit result and the next position cross the column. A context is
 freed when its hand-off word enters the output queue. Table writes go to a
-bank that no probe uses in that cycle and take no issue slot, unless a write
-has waited so long that the bank is withheld from issue for one cycle.
+bank that no probe uses in that cycle and take no issue slot. A write that
+has waited 4 cycles withholds its bank from issue for the next cycle, so no
+flow of probes can hold it longer.
+
+A key that enters a column while an equal walk waits for its first probe
+result shares that walk. If a context holds a walk with the same source,
+destination, position, best rule and error flag, allocated after the last
+table write to the column and not yet answered, the new context follows it.
+It issues no probes, takes every result addressed to the first context, and
+finishes in the same cycle with its own tag. Until its first result a walk
+still holds the values it was allocated with, so the contexts' own
+registers serve the comparison.
 
 The walk step
 ~~~~~~~~~~~~~
@@ -246,6 +256,18 @@ latencies are cut first, and ``CONTEXTS`` is raised toward 24 only on the
 measured figure, with the planned cell count corrected. Issue of more than
 two probes per cycle is not part of the design.
 
+Bank loads average out only over different keys. One flow of minimum
+frames repeats a single key, and if its four probes in a column fall in one
+bank, that bank needs four cycles per key and the block would run at 298
+Mpps (397 Mpps with three probes in one bank). For evenly spread banks, 52
+of the 256 bank patterns of four probes put three or more in one bank.
+Shared walks remove this limit for a flow, and for several flows
+interleaved. Equal keys that arrive while the first walk waits for its first
+result take no probes of their own, and a wait for the bank lengthens that
+window, so the groups grow until the bank keeps up. Different keys that
+happen to gather on one bank are not helped, and such a stream runs at the
+bank's rate.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 52 30
@@ -263,6 +285,9 @@ two probes per cycle is not part of the design.
    * - ``test=traffic``
      - unfiltered keys against the workload's rule set
      - ``traffic_mpps`` and probes per column, for the record
+   * - ``test=flow``
+     - one key repeated with new tags, four probes in one bank of a column
+     - ``flow_mpps``, at least 595
 
 Ordinary traffic can need more than four probes in ``u_col0`` because of
 the class-0 screen. With 60 rules inside 10.0.0.0/8, the key 10.9.9.9 to
@@ -295,21 +320,33 @@ Clocks, resets and modes
 The AXI clock is divided from the core clock outside the block and enters on
 its own port. Its rising edges fall on every other rising edge of ``clk``.
 The two clocks are timed as one synchronous pair, and the paths between them
-are timed as paths between related clocks, with no synchronizer.
+are timed as paths between related clocks, with no synchronizer. The
+divider and its separate branch can shift ``clk_axi`` against ``clk``, so
+its port must rise within 30 ps of the coinciding ``clk`` edge, and the
+constraints add 30 ps to the setup and hold uncertainty of the paths
+between the two clocks in both directions and both modes.
 
 Setup is met at SS, 0.63 V, 100 C with 5% OCV and 25 ps of clock
 uncertainty. Hold is met at SS and FF with 5 ps of uncertainty. The transition limit is
 100 ps on data and 60 ps on clocks. At most 35% of the cells are SLVT, and
 hold buffers take under 8% of the cell area.
 
-``rst_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Each is
-asserted asynchronously and released through a two-stage synchronizer
-wrapper in the top, whose stages have an asynchronous clear. The partitions
-take the synchronized core reset on their ``rst_n`` input and reset
-synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
-``key_ready`` and ``vrd_valid`` are gated by the synchronized core reset,
-and the AXI ready and valid outputs by the synchronized AXI reset, so that
-no handshake completes in the cycle in which a reset asserts (finding R7).
+``rst_n`` resets the core domain and ``rst_axi_n`` the AXI domain. Each pin
+is asserted asynchronously and captured by a two-stage synchronizer wrapper
+in the top, whose stages have an asynchronous clear. Two plain flip-flops
+of the same clock follow inside the wrapper, so that every register of the
+domain and the port gating see the reset assert and release at a clock
+edge. A register that took the clear's output directly could load reset in
+some bits and data in others within one edge. The synchronized reset asserts
+at the second rising edge after the pin falls and releases at the fourth
+after it rises. The partitions take the synchronized core reset on their
+``rst_n`` input and reset synchronously, because no ASAP7 scan flip-flop has
+an asynchronous reset. ``key_ready`` and ``vrd_valid`` are gated by the
+synchronized core reset, and the AXI ready and valid outputs by the
+synchronized AXI reset, so that no handshake completes while a reset is
+asserted inside the block (finding R7). A key or AXI transfer taken at the
+first two edges after the pin falls is dropped with the other work in
+flight.
 On release of the core reset every partition writes the zero codeword into
 every word of its memories (256 cycles) before the head raises
 ``key_ready``. The configuration that the data plane uses lives in the core
@@ -343,9 +380,9 @@ it.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop except the stages of the reset
-synchronizers. Each level has eight chains, and the top joins chain ``n``
-of every level in series, from ``scan_in[n]`` through ``u_head`` and
+Every flip-flop is a scan flip-flop except the asynchronous-clear stages
+of the reset synchronizers. Each level has eight chains, and the top joins
+chain ``n`` of every level in series, from ``scan_in[n]`` through ``u_head`` and
 ``u_col0`` to ``u_col3`` and on to ``scan_out[n]``. The top's own
 flip-flops are stitched into the same eight chains by location. In RTL the
 partitions' ``scan_out`` ports are tied low and ``scan_in`` is unread,

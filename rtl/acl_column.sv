@@ -81,6 +81,7 @@ module acl_column
   logic [1:0]                                   access_lane;
   logic [ENTRY_W-1:0]                           write_data;
   logic [BANKS-1:0]                             access_granted;
+  logic                                         table_write;
   logic [BANKS-1:0]                             lane_valid;
   logic [BANKS-1:0][TP_DATA_W-1:0]              lane_data;
   logic [BANKS-1:0]                             corrected;
@@ -141,6 +142,7 @@ module acl_column
     .crc_source           (crc_source),
     .crc_destination      (crc_destination),
     .alloc_context        (alloc_context),
+    .table_write          (table_write),
     .issued               (issued),
     .ready_bank           (ready_bank),
     .word                 (context_word),
@@ -160,6 +162,8 @@ module acl_column
     .handoff_word         (handoff_word),
     .handoff_commit       (handoff_commit)
   );
+
+  assign table_write = access_write && access_granted != '0;
 
   // dual-issue probe selection
   acl_column_issue u_issue (

@@ -15,6 +15,12 @@ module acl_column_context
   input  logic [RULE_W-1:0]                 alloc_best,
   input  logic                              alloc_error,
   input  logic [SLOT_W-1:0]                 alloc_slot,
+  input  logic [2:0]                        alloc_miss_row,
+  input  logic [2:0]                        alloc_hit_row,
+  input  logic                              alloc_miss_any,
+  input  logic                              alloc_hit_any,
+  input  logic                              alloc_follow,
+  input  logic                              follower,
   input  logic [1:0][HASH_W-1:0]            crc_source,
   input  logic [7:0][HASH_W-1:0]            crc_destination,
 
@@ -135,12 +141,21 @@ module acl_column_context
     end
   end
 
-  // rows are registered, since the position is steady while its probe is in flight
+  // Rows are registered, since the position is steady while its probe is in flight. At allocation they are loaded
+  // from the new walk's own rows, because a follower can take a result in the next cycle.
   always_ff @(posedge clk) begin
-    miss_row_q <= miss_row;
-    hit_row_q <= hit_row;
-    miss_any <= miss_candidates != '0;
-    hit_any <= hit_candidates != '0;
+    if (alloc) begin
+      miss_row_q <= alloc_miss_row;
+      hit_row_q <= alloc_hit_row;
+      miss_any <= alloc_miss_any;
+      hit_any <= alloc_hit_any;
+    end
+    else begin
+      miss_row_q <= miss_row;
+      hit_row_q <= hit_row;
+      miss_any <= miss_candidates != '0;
+      hit_any <= hit_candidates != '0;
+    end
   end
 
   // slot numbers of the three possible next probes
@@ -204,10 +219,10 @@ module acl_column_context
         finished <= 1'b1;
       end
       if (alloc) begin
-        ready_bank <= BANKS'(1) << alloc_slot[9:8];
+        ready_bank <= alloc_follow ? '0 : BANKS'(1) << alloc_slot[9:8];
       end
       else if (load_slot) begin
-        ready_bank <= BANKS'(1) << next_slot[9:8];
+        ready_bank <= follower ? '0 : BANKS'(1) << next_slot[9:8];
       end
       else if (issued) begin
         ready_bank <= '0;

@@ -19,6 +19,7 @@ module acl_column_contexts
   input  logic [1:0][HASH_W-1:0]                        crc_source,
   input  logic [7:0][HASH_W-1:0]                        crc_destination,
   output logic [CONTEXTS-1:0]                           alloc_context,
+  input  logic                                          table_write,
 
   input  logic [CONTEXTS-1:0]                           issued,
   output logic [CONTEXTS-1:0][BANKS-1:0]                ready_bank,
@@ -59,6 +60,21 @@ module acl_column_contexts
   logic [CONTEXTS-1:0]                        handoff_candidates;
   logic [CONTEXTS-1:0]                        grant;
   logic [CONTEXTS-1:0]                        next_grant;
+  logic [CONTEXTS-1:0]                        answered;
+  logic [CONTEXTS-1:0]                        open_walk;
+  logic [CONTEXTS-1:0]                        follow;
+  logic [CONTEXTS-1:0][CONTEXT_ID_W-1:0]      leader;
+
+  logic [CONTEXTS-1:0]                        same_walk;
+  logic [CONTEXTS-1:0]                        share;
+  logic [CONTEXT_ID_W-1:0]                    share_leader;
+  logic                                       join_walk;
+  logic [7:0]                                 alloc_column_here;
+  logic [7:0]                                 alloc_column_next;
+  logic [2:0]                                 alloc_miss_row;
+  logic [2:0]                                 alloc_hit_row;
+  logic                                       alloc_miss_any;
+  logic                                       alloc_hit_any;
 
   logic [ISSUE_SLOTS-1:0][CONTEXT_ID_W-1:0]   slot_id;
   logic [ISSUE_SLOTS-1:0][CONTEXT_ID_W-1:0]   slot_read_id;
@@ -91,6 +107,58 @@ module acl_column_contexts
     for (int i = 0; i < CONTEXTS; i++) begin
       alloc_context[i] = alloc_valid && free_context[i] && !lower;
       lower = lower || free_context[i];
+    end
+  end
+
+  // A key equal to a walk that still waits for its first probe result, in the same position and with the same best
+  // rule and error, follows that walk: it issues nothing and takes the leader's results, so a flow of equal keys does
+  // not queue four probes per key on one bank. Until its first result a leader still holds its allocation values.
+  // A table write closes every open walk, so that no key allocated after it takes results read before it.
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      same_walk[i] = key[i][63:0] == alloc_key[63:0]
+        && mask[i][15:0] == alloc_mask[15:0]
+        && s[i] == alloc_s
+        && d[i] == alloc_d
+        && best_valid[i] == alloc_best_valid
+        && best[i] == alloc_best
+        && error[i] == alloc_error;
+    end
+  end
+
+  assign share = open_walk & ~answered & same_walk;
+  assign join_walk = share != '0 && !table_write;
+
+  always_comb begin
+    logic lower;
+    lower = 1'b0;
+    share_leader = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (share[i] && !lower) begin
+        share_leader = CONTEXT_ID_W'(i);
+      end
+      lower = lower || share[i];
+    end
+  end
+
+  // next rows of a new walk, as each context forms them from its own position
+  assign alloc_column_here = alloc_s[0] ? alloc_mask[15:8] : alloc_mask[7:0];
+  assign alloc_column_next = alloc_mask[15:8];
+
+  always_comb begin
+    alloc_miss_row = '0;
+    alloc_hit_row = '0;
+    alloc_miss_any = 1'b0;
+    alloc_hit_any = 1'b0;
+    for (int row = 0; row < 8; row++) begin
+      if (alloc_column_here[row] && 3'(row) < alloc_d) begin
+        alloc_miss_row = 3'(row);
+        alloc_miss_any = 1'b1;
+      end
+      if (alloc_column_next[row] && 3'(row) <= alloc_d) begin
+        alloc_hit_row = 3'(row);
+        alloc_hit_any = 1'b1;
+      end
     end
   end
 
@@ -170,9 +238,42 @@ module acl_column_contexts
   // contexts
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
     logic [ISSUE_SLOTS-1:0] result_mine;
+    logic [CONTEXT_ID_W-1:0] listen_id;
+
+    // a follower takes the results addressed to its leader
+    assign listen_id = follow[i] ? leader[i] : CONTEXT_ID_W'(i);
 
     for (genvar slot = 0; slot < ISSUE_SLOTS; slot++) begin : g_mine
-      assign result_mine[slot] = answer_valid[slot] && answer_id[slot] == CONTEXT_ID_W'(i);
+      assign result_mine[slot] = answer_valid[slot] && answer_id[slot] == listen_id;
+    end
+
+    assign answered[i] = |result_mine;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        open_walk[i] <= 1'b0;
+        follow[i] <= 1'b0;
+      end
+      else begin
+        if (alloc_context[i]) begin
+          open_walk[i] <= !join_walk;
+        end
+        else if (answered[i] || table_write) begin
+          open_walk[i] <= 1'b0;
+        end
+        if (alloc_context[i]) begin
+          follow[i] <= join_walk;
+        end
+        else if (finish_now[i]) begin
+          follow[i] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_context[i]) begin
+        leader[i] <= share_leader;
+      end
     end
 
     assign release_context[i] = grant[i] && handoff_commit;
@@ -190,6 +291,12 @@ module acl_column_contexts
       .alloc_best           (alloc_best),
       .alloc_error          (alloc_error),
       .alloc_slot           (alloc_slot),
+      .alloc_miss_row       (alloc_miss_row),
+      .alloc_hit_row        (alloc_hit_row),
+      .alloc_miss_any       (alloc_miss_any),
+      .alloc_hit_any        (alloc_hit_any),
+      .alloc_follow         (join_walk),
+      .follower             (follow[i]),
       .crc_source           (crc_source),
       .crc_destination      (crc_destination),
       .issued               (issued[i]),

@@ -6,6 +6,7 @@ module acl_sync (
 );
 
   logic [1:0] stage_q;
+  logic [1:0] retime_q;
 
   // the only asynchronous clear in the design, and kept off the scan chains
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -17,8 +18,15 @@ module acl_sync (
     end
   end
 
+  // Two plain stages follow, so that assertion reaches the synchronous logic at a clock edge too. The clear makes
+  // stage_q[1] fall at any point in the cycle, and registers that took it directly could capture a mix of reset and
+  // data in one edge.
+  always_ff @(posedge clk) begin
+    retime_q <= {retime_q[0], stage_q[1]};
+  end
+
   // test mode holds the reset released rather than passing the pin through, so that no path runs from the reset
   // pin to the synchronous resets in any mode
-  assign rst_out_n = stage_q[1] | test_mode;
+  assign rst_out_n = retime_q[1] | test_mode;
 
 endmodule
