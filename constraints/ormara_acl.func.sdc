@@ -7,6 +7,15 @@ create_clock -name clk_axi -period 1680 -waveform {0 840} [get_ports clk_axi]
 set_clock_uncertainty -setup 25 [get_clocks {clk clk_axi}]
 set_clock_uncertainty -hold 5 [get_clocks {clk clk_axi}]
 
+# clock port skew
+# clk_axi comes through a divider and a branch of its own outside the block and may reach its port up to 30 ps
+# before or after clk, so paths between the clocks take 25 + 30 ps for setup and 5 + 30 ps for hold. these values
+# replace the clocks' own uncertainty on those paths.
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_axi] -setup 55
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk] -setup 55
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks clk_axi] -hold 35
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk] -hold 35
+
 # transition limits
 set_max_transition 100 [current_design]
 set_max_transition -clock_path 60 [get_clocks {clk clk_axi}]
