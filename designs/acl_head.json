@@ -67,7 +67,10 @@
       "+test=ecc",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=starve",
+      "+test=flow",
+      "+test=result_burst"
     ],
     "instance": "dut.u_head"
   },

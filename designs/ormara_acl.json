@@ -78,7 +78,10 @@
       "+test=ecc",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=axi_reset"
+      "+test=axi_reset",
+      "+test=starve",
+      "+test=flow",
+      "+test=result_burst"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,8 +6,8 @@ from collections import Counter
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from acl_model import (COLUMNS, RULES, Placement, Rule, build_image, class_length, class_mask, column_of,
-                       destination_crc, entry_keys, format_prefix, linear_search, slot_pair, walk)
+from acl_model import (COLUMNS, RULES, Placement, Rule, build_image, candidate_mask, class_length, class_mask,
+                       column_of, destination_crc, entry_keys, format_prefix, linear_search, slot_pair, walk)
 from load_report import supported_load
 from rulesets import make_rules, prefix_stream
 
@@ -268,6 +268,84 @@ def load_case():
     return case
 
 
+# flow: keys whose u_col0 probes all read one bank. Misses at (0,7) and (0,6) come from decoys, then the
+# marker at (0,5) and the rule at (1,5) hit, and the walk ends there because no rule lies beyond source class 1.
+
+FLOW_HIT = (1, 5)
+FLOW_MISSES = {4: (7, 6), 3: (7,)}
+
+
+def flow_tuples(probes):
+    return [(0, d) for d in FLOW_MISSES[probes]] + [(0, FLOW_HIT[1]), FLOW_HIT]
+
+
+def flow_bank(src, dst, probes):
+    banks = {slot_pair(s, d, src, dst)[0] >> 8 for s, d in flow_tuples(probes)}
+    return banks.pop() if len(banks) == 1 else None
+
+
+def flow_key(rng, probes, bank, used):
+    while True:
+        src, dst = rng.getrandbits(32), rng.getrandbits(32)
+        found = flow_bank(src, dst, probes)
+        if src >> 28 in used or dst >> 24 == DECOY_BASE >> 24 or found is None:
+            continue
+        if bank is None or found == bank:
+            used.add(src >> 28)
+            return src, dst
+
+
+def flow_prefixes(src, dst, probes):
+    s, d = FLOW_HIT
+    hit = (src & class_mask(s), class_length(s), dst & class_mask(d), class_length(d))
+    decoys = [(src & class_mask(0), 4, decoy_destination(row, destination_crc(row, dst) >> 30), class_length(row))
+              for row in FLOW_MISSES[probes]]
+    return hit, decoys
+
+
+def flow_case():
+    rng = random.Random(91)
+    for _ in range(20):
+        used = set()
+        first = flow_key(rng, 4, None, used)
+        bank = flow_bank(*first, 4)
+        keys = [first, flow_key(rng, 3, None, used), flow_key(rng, 4, bank, used), flow_key(rng, 4, bank, used)]
+        shapes = [4, 3, 4, 4]
+        hits = []
+        decoys = []
+        for (src, dst), probes in zip(keys, shapes):
+            hit, more = flow_prefixes(src, dst, probes)
+            hits.append(hit)
+            decoys += more
+        numbers = sorted(rng.sample(range(RULES), len(hits) + len(decoys)))
+        rules = [Rule(number, *prefix, rng.getrandbits(32) or 1) for number, prefix in zip(numbers, hits + decoys)]
+        image = build_image(rules, DEFAULT_ACTION)
+        verdicts = [checked_verdict(image, src, dst) for src, dst in keys]
+        if all(verdict.hit and verdict.probes == [probes, 0, 0, 0] and len(set(verdict.reads)) == 1
+               for verdict, probes in zip(verdicts, shapes)):
+            break
+    else:
+        sys.exit("no flow keys whose probes stay in one bank")
+    case = Case("flow", image, keys, verdicts, notes=image_notes(image) + probe_notes(verdicts))
+    for index, verdict in enumerate(verdicts):
+        case.notes.append(f"key {index}: col0 probes {verdict.probes[0]}, bank {verdict.reads[0][1]}, rule {verdict.rule}")
+    return case
+
+
+# result burst: keys that no Bloom bit covers, so every walk passes the columns in their bypass queues
+
+def result_burst_case():
+    rules = make_rules("mixed", 8, seed=101)
+    image = build_image(rules, DEFAULT_ACTION)
+    rng = random.Random(102)
+    keys = []
+    while len(keys) < 1000:
+        src, dst = biased_key(image.rules, rng, weights=(40, 30, 10, 20))
+        if candidate_mask(image, src, dst) == 0:
+            keys.append((src, dst))
+    return keyed_case("result_burst", image, keys)
+
+
 # small cases for the other runs
 
 def small_case(name, seed, count):
@@ -357,6 +435,8 @@ CASES = {
     "backpressure": lambda: small_case("backpressure", 61, 40),
     "core_reset": lambda: small_case("core_reset", 71, 30),
     "axi_reset": lambda: small_case("axi_reset", 81, 40),
+    "flow": flow_case,
+    "result_burst": result_burst_case,
 }
 
 
