@@ -77,7 +77,7 @@ echo "report: $(FLAT_BUILD)/$(FLAT_LEVEL)/flat_timing.rpt"; \
 exit $$failed
 endef
 
-flat-timing: $(FLAT_BUILD)/$(FLAT_LEVEL)/views.stamp
+flat-timing:
 	@$(call flat_timing_run,$(FLAT_STAGE))
 
 # until the top is routed: its placed netlist, without parasitics of its own
