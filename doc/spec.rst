@@ -233,7 +233,8 @@ and accepted from 8 to 24. At the first synthesis 11 contexts came nearest
 already allocates a context with its first probe ready and frees it as its
 hand-off word is queued, so ``CONTEXTS`` was raised on the measured figure
 to 20, the smallest value at which the sustained worst-case rate reaches
-595 Mpps. The column's planned size is corrected to 34,000 cells.
+595 Mpps. With shared walks the column's planned size is corrected to
+38,400 cells.
 
 
 Throughput
@@ -546,8 +547,9 @@ Cell counts
      - Planned cells
      - First synthesis
    * - ``acl_column``, each of four
-     - 24,000 at 16 contexts, corrected to 34,000 at 20
-     - 29,503 at 16, 23,730 at 11, 34,212 at 20
+     - 24,000 at 16 contexts, corrected to 38,400 at 20
+     - 29,503 at 16, 23,730 at 11, 34,212 at 20, 38,354 at 20 with shared
+       walks
    * - ``acl_head``
      - 19,000, corrected to 4,500
      - 4,420
@@ -555,8 +557,8 @@ Cell counts
      - 10,000, corrected to 2,400
      - 2,340
    * - block, four columns
-     - 125,000, corrected to 143,000
-     - 143,608 at 20 contexts
+     - 125,000, corrected to 160,000
+     - 160,187 at 20 contexts with shared walks
 
 The head is far below its estimate because its hash logic forms only the
 partial CRC bits that the Bloom screens use (eight bits of each source
