@@ -8,7 +8,7 @@ CI_JOBS ?= 8
 # mutants once, at the top, whose RTL is every module: the partitions run the same bench
 CI_CHECKS_ormara_acl ?= lock,design,bench,coverage,mutants
 CI_LOGS := $(BUILD)/ci
-CI_STEPS := pytest $(addprefix bench-,$(LEVELS)) place-acl_column equiv-acl_column test-equiv \
+CI_STEPS := pytest testbench $(addprefix bench-,$(LEVELS)) place-acl_column equiv-acl_column test-equiv \
   $(addprefix early-,$(LEVELS)) floorplan-acl_column xcheck test-xcheck
 CI_PLACED := $(BUILD)/acl_column/place.stamp
 SIGNOFF := signoff run -j $(CI_JOBS)
@@ -36,6 +36,10 @@ ci:
 # python tests; pytest's exit 5 (nothing collected) fails the step like any other
 ci-pytest:
 	python3 -m pytest -q tests/model tests/floorplan tests/targets
+
+# the testbench with its internal checks bound in, which sign-off's bench does not take
+ci-testbench:
+	tb/run.sh
 
 # testbench at every level, and mutants once CI_CHECKS (or CI_CHECKS_LEVEL for one level) names them
 $(addprefix ci-bench-,$(LEVELS)): ci-bench-%:
