@@ -98,3 +98,8 @@ reason = "the spine carries s = 2k into column k, since a hand-off follows a hit
 module = "acl_column_table"
 text = ["if (wait_count != WAIT_W'(TABLE_WAIT_LIMIT)) begin"]
 reason = "at the wait limit the bank is withheld from issue and the access is granted in the same cycle, so the count never stays at the limit"
+
+# one flow of minimum frames: one key repeated, its four probes in u_col0 on one bank
+[[goal]]
+figure = "bench_flow_mpps"
+min = 595.0
