@@ -70,6 +70,7 @@
       "+test=axi_reset",
       "+test=starve",
       "+test=flow",
+      "+test=shared_walk",
       "+test=result_burst"
     ],
     "instance": "dut.u_head"

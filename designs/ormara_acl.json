@@ -81,6 +81,7 @@
       "+test=axi_reset",
       "+test=starve",
       "+test=flow",
+      "+test=shared_walk",
       "+test=result_burst"
     ]
   },

@@ -7,7 +7,8 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from acl_model import (COLUMNS, RULES, Placement, Rule, build_image, candidate_mask, class_length, class_mask,
-                       column_of, destination_crc, entry_keys, format_prefix, linear_search, slot_pair, walk)
+                       column_of, destination_crc, entry_keys, format_address, format_prefix, linear_search, slot_pair,
+                       source_crc, tuple_number, walk)
 from load_report import supported_load
 from rulesets import make_rules, prefix_stream
 
@@ -332,6 +333,75 @@ def flow_case():
     return case
 
 
+# shared walk: two keys, each repeated every cycle, whose first probe in u_col0 hits in class 0. Key 0 hits the marker
+# at (0,5) and goes on to its rule at (1,5). Key 1 hits its rule at (0,3) and ends there, because class 1 gives it a
+# candidate only above that row, at (1,6). Decoys at (2,7) give both keys a candidate in u_col1 above the row they
+# leave u_col0 with, so a walk that leaves with a wrong row starts a walk there that the counters show.
+
+SHARED_HIT = ((0, 5), (1, 5))
+SHARED_END = (0, 3)
+SHARED_ABOVE = (1, 6)
+SHARED_NEXT = (2, 7)
+
+
+def decoy_source(s, src):
+    """First class-s source that shares the Bloom word of src in class s and none of its words in lower classes."""
+    length = class_length(s)
+    wanted = source_crc(s, src) >> 24
+    for index in range(1 << length):
+        other = index << (32 - length)
+        if other != src & class_mask(s) and source_crc(s, other) >> 24 == wanted \
+                and all(source_crc(lower, other) >> 24 != source_crc(lower, src) >> 24 for lower in range(s)):
+            return other
+    return None
+
+
+def tuple_bits(tuples):
+    return sum(1 << tuple_number(s, d) for s, d in tuples)
+
+
+def shared_walk_rules(rng, keys):
+    (a_src, a_dst), (b_src, b_dst) = keys
+    s, d = SHARED_HIT[1]
+    prefixes = [(a_src & class_mask(s), class_length(s), a_dst & class_mask(d), class_length(d))]
+    s, d = SHARED_END
+    prefixes.append((b_src & class_mask(s), class_length(s), b_dst & class_mask(d), class_length(d)))
+
+    # decoys: a source that shares only the wanted class's Bloom word, with the key's own destination
+    for (src, dst), (s, d) in ((keys[1], SHARED_ABOVE), (keys[0], SHARED_NEXT), (keys[1], SHARED_NEXT)):
+        other = decoy_source(s, src)
+        if other is None:
+            return None
+        prefixes.append((other, class_length(s), dst & class_mask(d), class_length(d)))
+    numbers = sorted(rng.sample(range(RULES), len(prefixes)))
+    return [Rule(number, *prefix, rng.getrandbits(32) or 1) for number, prefix in zip(numbers, prefixes)]
+
+
+def shared_walk_case():
+    rng = random.Random(111)
+    wanted = [tuple_bits(SHARED_HIT + (SHARED_NEXT,)), tuple_bits((SHARED_END, SHARED_ABOVE, SHARED_NEXT))]
+    for _ in range(200):
+        keys = [(rng.getrandbits(32), rng.getrandbits(32)) for _ in range(2)]
+        rules = shared_walk_rules(rng, keys)
+        if rules is None:
+            continue
+        image = build_image(rules, DEFAULT_ACTION)
+        if len(image.rules) != len(rules):
+            continue
+        verdicts = [checked_verdict(image, src, dst) for src, dst in keys]
+        masks = [candidate_mask(image, src, dst) for src, dst in keys]
+        if masks == wanted and [verdict.probes for verdict in verdicts] == [[2, 0, 0, 0], [1, 0, 0, 0]] \
+                and [verdict.rule for verdict in verdicts] == [rules[0].number, rules[1].number]:
+            break
+    else:
+        sys.exit("no shared walk keys with the wanted candidates")
+    case = Case("shared_walk", image, keys, verdicts, notes=image_notes(image) + probe_notes(verdicts))
+    for index, ((src, dst), verdict) in enumerate(zip(keys, verdicts)):
+        case.notes.append(f"key {index}: {format_address(src)} -> {format_address(dst)}, rule {verdict.rule}, "
+                          f"col0 reads {verdict.reads}")
+    return case
+
+
 # result burst: keys that no Bloom bit covers, so every walk passes the columns in their bypass queues
 
 def result_burst_case():
@@ -436,6 +506,7 @@ CASES = {
     "core_reset": lambda: small_case("core_reset", 71, 30),
     "axi_reset": lambda: small_case("axi_reset", 81, 40),
     "flow": flow_case,
+    "shared_walk": shared_walk_case,
     "result_burst": result_burst_case,
 }
 
