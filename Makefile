@@ -12,6 +12,8 @@ VT := RVT LVT
 THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME VT THREADS
+# the scripts read and write the tree that make builds in
+export BUILD_ROOT = $(BUILD)
 
 include tools/flow.mk
 
@@ -32,6 +34,12 @@ PREVIOUS_cts := stitch
 PREVIOUS_groute := cts
 PREVIOUS_route := groute
 PREVIOUS_final := route
+
+# The B-stepping's tree takes its final stage from the ECO on the A-stepping's routed database (flow/eco.mk).
+STEPPING ?= a
+ifeq ($(STEPPING),b)
+PREVIOUS_final := eco
+endif
 
 # from the clock tree on, stages time and repair at the slow and the fast corner; views are written one corner a session
 CORNERS_cts := slow fast
@@ -107,6 +115,7 @@ $(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES) $(ROUTE_STAGES),$(eval $
 
 # the top level on its L outline
 -include flow/top.mk
+include flow/eco.mk
 include flow/ci.mk
 include flow/targets.mk
 include flow/signoff.mk

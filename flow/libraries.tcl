@@ -1,4 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+
+# the tree that stages read and write: build, or a stepping's own tree beside it
+set build_root build
+if {[info exists ::env(BUILD_ROOT)]} {
+    set build_root $::env(BUILD_ROOT)
+}
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 
 # the platform bars its smallest drives to ease routing; DFFHQx4 has no scan twin

@@ -3,7 +3,7 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
 set level $::env(LEVEL)
-set build build/$level
+set build $build_root/$level
 set plan $build/plan
 
 if {$::env(FROM) eq "synth"} {

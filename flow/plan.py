@@ -8,6 +8,8 @@ import re
 import tomllib
 
 PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+# the tree that stages read and write: build, or a stepping's own tree beside it
+BUILD_ROOT = pathlib.Path(os.environ.get("BUILD_ROOT", "build"))
 MACRO_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")
 
 SITE_WIDTH = 0.054
@@ -30,7 +32,7 @@ def settings(level):
 
 
 def build(level):
-    return pathlib.Path("build") / level
+    return BUILD_ROOT / level
 
 
 def plan_dir(level):

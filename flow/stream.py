@@ -20,7 +20,7 @@ def fail(message):
 
 
 level = globals()["level"]
-build = pathlib.Path("build") / level
+build = plan.BUILD_ROOT / level
 cells = [plan.PLATFORM / "gds" / f"asap7sc7p5t_28_{vt.removesuffix('VT')}_220121a.gds" for vt in os.environ["VT"].split()]
 
 technology = pya.Technology()

@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 set level $::env(LEVEL)
-set build build/$level
+set build $build_root/$level
 set plan $build/plan
 
 foreach lef $lefs {
@@ -8,7 +8,7 @@ foreach lef $lefs {
 }
 # the routed partitions' abstracts
 foreach partition {acl_column acl_head} {
-    read_lef build/$partition/views/$partition.lef
+    read_lef $build_root/$partition/views/$partition.lef
 }
 foreach library $libraries {
     read_liberty $library

@@ -1,13 +1,13 @@
 source flow/libraries.tcl
 set level $::env(LEVEL)
-set views build/$level/views
-set copies build/ormara_acl/partitions
+set views $build_root/$level/views
+set copies $build_root/ormara_acl/partitions
 file mkdir $copies
 
 foreach lef $lefs {
     read_lef $lef
 }
-read_db build/$level/final.odb
+read_db $build_root/$level/final.odb
 set block [ord::get_db_block]
 
 # The routed view has no arc from an output that a tie cell drives (a constant spine field), which the top would

@@ -1,5 +1,6 @@
 # the partitions' timing views come first, so that the partition flow's placement times the paths through them
-foreach view [lsort [glob build/$::env(LEVEL)/partitions/*_slow.lib]] {
+source flow/libraries.tcl
+foreach view [lsort [glob $build_root/$::env(LEVEL)/partitions/*_slow.lib]] {
     read_liberty $view
 }
 source flow/place.tcl

@@ -22,7 +22,7 @@ def fail(message):
 
 
 level = globals()["level"]
-build = pathlib.Path("build") / level
+build = plan.BUILD_ROOT / level
 cells = [plan.PLATFORM / "gds" / f"asap7sc7p5t_28_{vt.removesuffix('VT')}_220121a.gds"
          for vt in os.environ["VT"].split()]
 
@@ -33,7 +33,7 @@ options = technology.load_layout_options
 # The technology file names its LEF relative to the DEF's folder, so every view is given by its full path, or the
 # vias would be lost with only a warning. The partitions come in as empty cells, filled from their GDS below.
 config = options.lefdef_config
-views = [pathlib.Path("build") / name / "views" / f"{name}.lef" for name in PARTITIONS]
+views = [plan.BUILD_ROOT / name / "views" / f"{name}.lef" for name in PARTITIONS]
 config.lef_files = [str(path.resolve()) for path in plan.lef_files() + views]
 config.macro_layout_files = [str(path.resolve()) for path in cells]
 config.macro_resolution_mode = 2
@@ -59,9 +59,9 @@ for name in PARTITIONS:
     if target is None or not target.is_empty():
         fail(f"the top has no empty cell {name} to fill")
     source = pya.Layout()
-    source.read(str(pathlib.Path("build") / name / "final.gds"))
+    source.read(str(plan.BUILD_ROOT / name / "final.gds"))
     if source.cell(name) is None:
-        fail(f"build/{name}/final.gds has no cell {name}")
+        fail(f"{plan.BUILD_ROOT / name}/final.gds has no cell {name}")
     before = {cell.cell_index() for cell in layout.each_cell()}
     target.copy_tree(source.cell(name))
     same = {}
