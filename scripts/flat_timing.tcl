@@ -81,6 +81,11 @@ if {$stage eq "final"} {
 
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)/$level.$mode.sdc
+if {[info exists ::env(STEPPING)] && $::env(STEPPING) eq "b"} {
+    read_sdc $::env(CONSTRAINTS)/b_stepping.sdc
+    read_sdc $::env(CONSTRAINTS)/$level.$mode.b_stepping.sdc
+    note "constraints of the B-stepping added"
+}
 set_propagated_clock [all_clocks]
 
 # worst and total negative slack

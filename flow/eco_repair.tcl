@@ -1,0 +1,84 @@
+# the A-stepping's routed wires as extracted
+read_spef $build/base.spef
+report_corners base
+report_check_types -max_slew -violators -digits 1
+
+# Each start cell's master and place are kept, so that the cells that the repairs leave alone can be locked while
+# the new and resized ones are legalized, and the nets whose wires must go can be found.
+set start {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+        continue
+    }
+    dict set start [$inst getName] [list [$master getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+remove_fillers
+
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
+global_route -start_incremental
+keep_port_buffers
+repair_design -slew_margin $eco_slew_margin
+if {[info exists eco_hold_cells]} {
+    unset_dont_use $eco_hold_cells
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+
+set locked {}
+dict for {name before} $start {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [lindex $before 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# nets of new, resized or moved cells are routed again
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name]} {
+        lassign [dict get $start $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+            continue
+        }
+    } elseif {[[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer $route_min_layer \
+    -top_routing_layer $route_max_layer
+filler_placement [concat $route_decaps $route_fillers]
+global_connect
+check_placement
+detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer $route_min_layer \
+    -top_routing_layer $route_max_layer
+
+source flow/save.tcl
+source flow/route_checks.tcl
+
+# the B-stepping's timing on the extracted result
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_corners eco
+report_check_types -max_slew -max_capacitance -violators -digits 1
+report_design_area
