@@ -399,6 +399,44 @@ between partitions join different clock trees and may need hold buffers or
 lockup latches.
 
 
+B-stepping
+----------
+
+The B-stepping keeps the A-stepping's RTL, outline, pins, macros and clock
+tree, and meets two tighter limits from the package supply-noise review:
+10 ps of hold uncertainty at both corners (40 ps on the paths between
+``clk`` and ``clk_axi``, with their 30 ps of port skew) and a data
+transition limit of 75 ps. Setup is still met at 0.840 ns. The constraints
+of each level and mode are read with ``constraints/b_stepping.sdc`` after
+them, and the top's with its own file of inter-clock uncertainty as well.
+
+Each level's ECO is a stage on its routed A-stepping database, in a tree of
+its own (``build/b``). It reads the A-stepping's extracted wires, repairs
+transition and then hold with a margin of 5 ps beyond the raised
+uncertainty, legalizes the new and resized cells while every cell that the
+repairs left alone stays locked, and routes again only the nets of the
+cells that changed. The partitions' ECOs come first, and the top's ECO
+times the partitions by their new views. The final stage, the views and
+the GDS are then written as for the A-stepping.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Check
+   * - at most 3% of a level's standard cells added or moved, no macro moved
+     - ``scripts/check_eco.py`` against the A-stepping's DEF
+   * - logic, pins, outline and clock tree unchanged
+     - sign-off's ``frozen`` check against the A-stepping's database
+   * - equal to the A-stepping's netlist
+     - sign-off's equivalence proof, with that netlist as the reference
+   * - hold buffers under 10% of the cell area, SLVT at most 35%
+     - ``scripts/check_targets.py --hold-limit 10``
+   * - every limit of the A-stepping
+     - ``signoff/LEVEL_b.toml``, which includes the same limits
+
+
 Floorplan
 ---------
 
