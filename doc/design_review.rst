@@ -8,7 +8,7 @@ the design and the test or run that covers it. The last two rows are risks
 that no failing case has shown yet. Model tests are the pytest suite in
 ``tests/model``, and ``test=NAME`` is a run of the top-level testbench. In
 every testbench run the bench asserts that no handshake completes while a
-reset is asserted.
+synchronized reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +98,12 @@ reset is asserted.
      - medium
      - ``key_ready`` and ``vrd_valid`` are gated by the synchronized core
        reset, and the AXI ready and valid outputs by the synchronized AXI
-       reset.
+       reset. Since S2 that reset asserts at the second clock edge after
+       the pin falls, and a key or transfer taken up to then is dropped
+       with the work in flight.
      - bench assertion in every run, ``test=core_reset``,
        ``test=axi_reset``
-     - pass in all nine runs
+     - pass in all twelve runs
    * - R8
      - A core reset during a table command clears the master, no
        acknowledge comes and BVALID never rises. After an AXI reset alone, a
@@ -141,3 +143,90 @@ reset is asserted.
        wires against 437 tracks (86%), and the global route decides.
      - layout runs (channel fill over ``u_col2`` at global route)
      - channel at most 58% of tracks at its fullest cut; routed with no overflow
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more
+cases. Each was turned into a directed test, assertion or timing check and
+run on the design as it then stood, before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - A key needs three or four probes in ``u_col0``, all on one bank, and
+       the parser repeats it at full rate, so that bank is read in every
+       cycle. An entry write to that bank waits for a cycle without a
+       probe, none comes, and the AXI response never arrives.
+     - high
+     - None needed. A table access that has waited 4 cycles withholds its
+       bank from issue for the next cycle, so ``tp_ack`` follows
+       ``tp_req`` within 32 cycles whatever the probes do.
+     - ``test=starve`` (one repeated key on one bank, entry writes to that
+       bank), and a bench assertion on every table port in every run
+     - not reproduced: longest ``tp_ack`` wait 7 cycles, longest command 17 ``clk_axi`` cycles (bench bound 96)
+   * - S2
+     - ``rst_axi_n`` falls just before a ``clk_axi`` edge. The
+       synchronizer's cleared output reaches the synchronous resets of the
+       AXI registers around that edge, and some bits of a command load zero
+       while the request bit stays set. The core completes the mixed
+       command and overwrites a wrong entry with a valid codeword. A core
+       reset can upset the AXI side through busy, tag and acknowledge in
+       the same way.
+     - high
+     - Two plain flip-flops follow each synchronizer inside its wrapper, so
+       every register and the port gating see assertion and release at a
+       clock edge. The synchronized reset asserts at the second edge after
+       the pin falls.
+     - bench assertion that each synchronized reset changes only at a
+       rising edge of its clock, reset pins driven off the clock edges in
+       ``test=core_reset`` and ``test=axi_reset``
+     - fixed: before, the assertion fired in every run; after, none, and every entry read back whole
+   * - S3
+     - Results from ``u_col3`` pass through registers in the top region.
+       With one stage for data and one for ready, six words can arrive
+       after the head withdraws ready, against four spare entries, and two
+       verdicts are lost when results come in consecutive cycles while
+       ``vrd_ready`` is low.
+     - high
+     - None needed. The top's result queue is a receiver and a sender of
+       its own, so the return is two hops with registers only at their
+       ends, and no bare register stage lies on any hop. Each receiver
+       keeps five entries free when it raises ready.
+     - ``test=result_burst`` (results in consecutive cycles under long and
+       random back-pressure), bench assertions that no spine, bypass or
+       result queue is written while full
+     - not reproduced: at most 6 of 8 entries in the head's queue and 4 of 6 in the top's
+   * - S4
+     - One flow of minimum frames repeats a key whose four probes in a
+       column fall in one bank. That bank needs four cycles per key and
+       the block takes 298 Mpps (397 with three probes in one bank), while
+       the requirement is 595 whenever no key needs more than four probes
+       in a column. Varied keys average the banks out, so the workload and
+       worst runs pass.
+     - high
+     - Shared walks: a key allocated while an equal walk still waits for
+       its first result issues no probes and takes that walk's results. A
+       table write to the column ends the sharing for later keys.
+     - ``test=flow`` (one key repeated with new tags, four probes on one
+       bank, goal 595 Mpps)
+     - fixed: 297.6 Mpps before (396.9 with three probes on the bank, 297.6 for two alternating keys); 1,091, 1,190 and 1,007 after
+   * - S5
+     - The chip divides ``clk`` outside the block and ``clk_axi`` reaches
+       its port, for example, 30 ps after ``clk``. A core register that
+       feeds an AXI register with zero hold slack then fails by 25 ps, and
+       no port-level view shows this path to the integrator.
+     - medium
+     - A limit of 30 ps between the two clock ports in the interface
+       specification, and 30 ps added to the setup and hold uncertainty of
+       the paths between the two clocks, in both directions and both modes.
+     - sign-off timing of the top with the added uncertainty
+     - fixed: the routed top missed hold by 15.2 ps at FF with the added uncertainty; rebuilt, it meets it (runs/review-2.rst)

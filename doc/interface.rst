@@ -1269,6 +1269,12 @@ transfer is then dropped with the rest of the work in flight, as if it had
 been taken before the pin fell. From the edge after the synchronized reset
 asserts until the edge at which it releases, no handshake completes.
 
+At power-up the registers behind the ports hold unknown values, and the
+synchronized reset first asserts at the second rising edge of its clock
+with the pin low. Until that edge ``key_ready``, ``vrd_valid``, the AXI
+ready and valid outputs and their data are unknown, and the neighbours must
+ignore them, as they do while their own reset holds.
+
 Init sweep
 ~~~~~~~~~~
 

@@ -4,7 +4,8 @@ Runs
 One row for each run that reached a stage worth recording. Slacks are sign-off's where the row names a sign-off
 run, else the flow's own report at the slow corner (setup) and fast corner (hold). Overflow counts global-route
 edges with more wires than free tracks. Area is standard-cell area without taps, fill and macros. The records
-beside this file give cause, fix and figures of the runs that decided something.
+beside this file give cause, fix and figures of the runs that decided something. The pictures are the final stage's
+(``flow/picture.tcl``, ``flow/top/picture.tcl``), the partitions' scaled down.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +111,53 @@ beside this file give cause, fix and figures of the runs that decided something.
      - 0
      - 0
      - 784
+   * - top with port skew (review-2)
+     - e306550
+     - ormara_acl
+     - sign-off timing only, FAIL
+     - +11.0
+     - 0
+     - -15.2
+     - n/a
+     - n/a
+     - 784
+   * - flat-timing, hold margin 10
+     - before d4f6cde
+     - block
+     - flat timing, FAIL
+     - +10.2
+     - 0
+     - -1.3
+     - n/a
+     - n/a
+     - n/a
+   * - flat-timing
+     - d4f6cde
+     - block
+     - flat timing
+     - +22.1
+     - 0
+     - +11.6
+     - n/a
+     - n/a
+     - n/a
+   * - head sign-off (record)
+     - 808bce0
+     - acl_head
+     - sign-off, PASS
+     - +76.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 1,162
+   * - column sign-off (record)
+     - 808bce0
+     - acl_column
+     - sign-off, PASS
+     - +24.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 9,285

@@ -1,0 +1,60 @@
+B-stepping ECO
+==============
+
+``make b-final`` and ``make b-targets`` on the routed A-stepping of commit ``a4bc9b2`` (layout of ``d4f6cde``).
+Each level's ECO reads the A-stepping's database and extracted wires with ``constraints/b_stepping.sdc`` added
+(10 ps of hold uncertainty, 75 ps data transition), repairs transition and then hold, legalizes only new and
+resized cells, and routes again the nets of the cells that changed. Hold before and after is the ECO's own report
+at FF on the B-stepping's constraints; setup after is the final stage's report at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 20 24
+
+   * - Level
+     - Hold at FF before (ps)
+     - Hold at FF after (ps)
+     - Setup at SS after (ps)
+     - Cells added, moved, resized
+   * - ``acl_column``
+     - +5.1
+     - +9.9
+     - +11.2
+     - 1,111, 1, 304 (1.95% of 57,165)
+   * - ``acl_head``
+     - +7.4
+     - +11.2
+     - +50.5
+     - 223, 0, 82 (2.96% of 7,528)
+   * - ``ormara_acl``
+     - +7.9
+     - +7.7
+     - +33.8
+     - 23, 1, 18 (0.38% of 6,332)
+
+No level failed hold or setup at the B-stepping's limits before the ECO. The transition limit of 75 ps was broken
+on 3 nets of each partition and on 30 pins of the top (up to 87.5 ps). The partitions' hold repair keeps 5 ps
+beyond the uncertainty, because sign-off's extraction reads hold about 6 ps below the flow's. At that margin the
+repair also pads ends that meet narrowly, which gives most of the partitions' added buffers::
+
+    [INFO RSZ-9495] 2397 endpoints meet hold too narrowly for coupling and variation. They are padded ...
+    [INFO RSZ-0032] Inserted 1109 hold buffers.
+
+Three runs decided the settings:
+
+- A first ECO of the top at the partitions' margin added 357 hold buffers for 218 such ends, 5.76% of its cells
+  against the 3% allowed (``scripts/check_eco.py`` failed). The top met the B-stepping's hold before the ECO, so
+  its margin is now just under zero, where the repair mends misses only.
+- The head's first B sign-off failed ``electrical``: ``_04927_/A2 0.08 ns (at most 0.075)`` on three pins behind
+  the port buffer of ``test_mode``, which the flow's timer skipped under case analysis. The partitions' ECO now
+  leaves ``test_mode`` free, as the top's stages do, and the head and top repair transition 10% below the limit.
+- With ``test_mode`` free the column's ECO report at SS reads false setup misses through the test-mode mux (the
+  final stage, on the sign-off constraints, reads +11.2 ps), and the column's setup fell from +24.9 to +11.2 ps.
+  Which repair cost those 13.7 ps was not traced.
+
+Own checks on the B-stepping tree (``make b-targets``): every level within 3% of changed cells and no macro moved,
+hold buffers 3.91% (column), 4.45% (head) and 4.38% (top) of the cell area against 10%, no SLVT cell, flat timing
+across the levels +11.2 ps setup and +9.9 ps hold at FF, and every scan chain shifts through. The block's cell
+count (247,210) fails as in the A-stepping.
+
+SIGNOFF_B
