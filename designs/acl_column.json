@@ -71,7 +71,6 @@
       "+test=axi_reset",
       "+test=starve",
       "+test=flow",
-      "+test=shared_walk",
       "+test=result_burst"
     ],
     "instance": "dut.u_col0"

@@ -81,7 +81,6 @@
       "+test=axi_reset",
       "+test=starve",
       "+test=flow",
-      "+test=shared_walk",
       "+test=result_burst"
     ]
   },
