@@ -161,3 +161,33 @@ beside this file give cause, fix and figures of the runs that decided something.
      - 0
      - 0
      - 9,285
+   * - column B-stepping (record)
+     - 0e91d6e
+     - acl_column
+     - sign-off, PASS
+     - +14.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 9,375
+   * - head B-stepping (record)
+     - 0e91d6e
+     - acl_head
+     - sign-off, PASS
+     - +70.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 1,181
+   * - top B-stepping
+     - 0e91d6e
+     - ormara_acl
+     - sign-off, stopped before DRC, FAIL electrical
+     - +27.6
+     - 0
+     - +6.8
+     - 0
+     - n/a
+     - 839

@@ -57,4 +57,17 @@ hold buffers 3.91% (column), 4.45% (head) and 4.38% (top) of the cell area again
 across the levels +11.2 ps setup and +9.9 ps hold at FF, and every scan chain shifts through. The block's cell
 count (247,210) fails as in the A-stepping.
 
-SIGNOFF_B
+Sign-off of the B-stepping (``signoff run signoff/LEVEL_b.toml --record``): ``acl_column_b`` SIGNOFF PASS
+(setup +14.4 ps, hold +8.6 ps, frozen: 1,111 cells added, 304 resized, 1 moved), ``acl_head_b`` SIGNOFF PASS
+(setup +70.4 ps, hold +6.5 ps). ``ormara_acl_b`` did not pass. Its run
+(commit ``0e91d6e``) passed slack (+27.6 ps setup, +6.8 ps hold at FF), frozen, equivalence, gate-level
+simulation, routing and LVS, and failed two checks before it was stopped ahead of DRC::
+
+    fail slew/func/SS: 1 pins over; worst clkbuf_4_1__f_clk/A 0.0755 ns (at most 0.075)
+    fail bench/runs: 13 runs (at most 12)
+
+The pin is the only load of the trunk net ``clknet_3_1_0_clk``, and the A-stepping reads the same 75.5 ps there,
+under its 100 ps limit. The B-stepping keeps the clock tree frozen, and the ECO repairs data nets only, so the
+miss stands in ``signoff/pending``. Rerouting that one wire on a wider rule keeps the tree's cells and places and
+is the next step. The bench's thirteenth run has since been folded into ``test=flow``; the top's B run was not
+repeated.
