@@ -191,3 +191,13 @@ beside this file give cause, fix and figures of the runs that decided something.
      - 0
      - n/a
      - 839
+   * - top sign-off (record)
+     - 9319aad
+     - ormara_acl
+     - sign-off, PASS
+     - +29.1
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 837

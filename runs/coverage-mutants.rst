@@ -44,3 +44,31 @@ Counter saturation (2^32 events) and the ``test_mode`` arms stay uncovered; they
 
 The nine runs take 49 to 56 s of the sign-off's Verilator time, over the 40 s that keeps gate-level simulation and
 mutants quick. Table loading over AXI4-Lite is about 80% of each run.
+
+Second review round
+-------------------
+
+Whole sign-off runs after the shared walks, the reset retiming and the new runs (``starve``, ``flow``,
+``result_burst``): the partitions at commit ``808bce0``, the top at ``9319aad``.
+
+==========  ==========  ===============  =========  =======
+Level       Lines       Branches         Mutants    Control
+==========  ==========  ===============  =========  =======
+acl_column  100%        98.5%            28/30      20/20
+acl_head    100%        98.6%            28/30      18/20
+ormara_acl  100%        98.8%            27/30      16/20  
+==========  ==========  ===============  =========  =======
+
+The column's two survivors (13 and 19) sit in the next rows that a new walk loads at allocation, which matter
+only for a follower that takes its leader's first result in the very next cycle. The shared-walk phase of
+``test=flow``, added after the column's run, makes that happen for 200 followers a key and fails on both mutants
+(runs on mutated copies of the RTL: a follower that leaves with a wrong row walks decoy tuples in ``u_col1``, or
+gives the default action). The column has not been rerun with it. The head's four survivors are those listed
+above. The top's new survivors all lie in the shared-walk
+logic of columns other than ``u_col0``, where no run offers equal keys at the right moment: 30 (the loaded hit
+row in ``u_col3``), 90 (the loaded miss row in ``u_col1``) and 108 (an answered walk in ``u_col1`` left open to
+new followers). They need the shared-walk phase repeated with the first hit in ``u_col1`` to ``u_col3``; this is
+not written yet. The other four are 17 (a column's local reset taken from the pin, as top 17 before), 24 (the
+head's result-input ready, as before), 96 (a term that drops the hint of an uncorrectable word, which the bank
+pipe already drops, as top 95 before) and 102 (the head's reset held released, which a run from a zero start
+cannot show).
