@@ -6,38 +6,22 @@ import argparse
 import re
 import sys
 
+from check_targets import PHYSICAL, STANDARD_CELL, Fault, component_statements
+
 LIMIT_PCT = 3.0
-PHYSICAL = re.compile(r"(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(R|L|SL)$")
-STANDARD_CELL = re.compile(r"\w+_ASAP7_75t_(R|L|SL)$")
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
-
-
-class Fault(Exception):
-    pass
 
 
 def components(path):
     """Master and placement (x, y, orientation) of every component in a DEF."""
     found = {}
-    with open(path) as text:
-        inside = False
-        statement = ""
-        for line in text:
-            if not inside:
-                inside = line.startswith("COMPONENTS ")
-                continue
-            if line.startswith("END COMPONENTS"):
-                return found
-            statement += line
-            if ";" not in line:
-                continue
-            words = statement.split()
-            placed = PLACEMENT.search(statement)
-            if len(words) < 3 or words[0] != "-" or not placed:
-                raise Fault(f"{path}: cannot read the component '{statement.strip()}'")
-            found[words[1]] = (words[2], placed.group(2, 3, 4))
-            statement = ""
-    raise Fault(f"{path} has no COMPONENTS section")
+    for statement in component_statements(path):
+        words = statement.split()
+        placed = PLACEMENT.search(statement)
+        if len(words) < 3 or words[0] != "-" or not placed:
+            raise Fault(f"{path}: cannot read the component '{statement.strip()}'")
+        found[words[1]] = (words[2], placed.group(2, 3, 4))
+    return found
 
 
 def compare(start, eco, limit):

@@ -30,8 +30,8 @@ class Fault(Exception):
     pass
 
 
-def components(path):
-    """Instance name and master of every component in a DEF."""
+def component_statements(path):
+    """The text of every component statement in a DEF, one statement a string."""
     found = []
     with open(path) as text:
         inside = False
@@ -44,12 +44,20 @@ def components(path):
                 return found
             statement += line
             if ";" in line:
-                words = statement.split()
-                if len(words) < 3 or words[0] != "-":
-                    raise Fault(f"{path}: cannot read the component '{statement.strip()}'")
-                found.append((words[1], words[2]))
+                found.append(statement)
                 statement = ""
     raise Fault(f"{path} has no COMPONENTS section")
+
+
+def components(path):
+    """Instance name and master of every component in a DEF."""
+    found = []
+    for statement in component_statements(path):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            raise Fault(f"{path}: cannot read the component '{statement.strip()}'")
+        found.append((words[1], words[2]))
+    return found
 
 
 def liberty_areas(flavours):
