@@ -69,8 +69,12 @@ retiming, runs/review-2.rst).
 - Mutant survivors are listed in runs/coverage-mutants.rst. The two in the column's shared-walk logic are killed by
   the shared-walk phase of `test=flow`, which was added after the column's recorded run.
 - `make ci` takes about 30 minutes, over the 20 aimed at.
-- The rows that a new walk loads at allocation repeat the context's own next-row logic in
-  `rtl/acl_column_contexts.sv`, and the testbench repeats some of its stimulus loops (`duplicates`).
+- `duplicates` shows repeated code left as it is to keep the signed-off layouts: the rows that a new walk loads at
+  allocation repeat the context's own next-row logic (`rtl/acl_column_contexts.sv`), the ECO's detailed route and
+  fill repeat those of `flow/route.tcl` and `flow/top/route.tcl`, the port-buffer code of `flow/stitch.tcl` stands
+  again in `flow/top/stitch.tcl`, and the testbench repeats some of its stimulus loops.
+- Three mutants of the shared-walk logic in `u_col1` to `u_col3` survive at the top (runs/coverage-mutants.rst);
+  the test that would reach them is not written yet.
 
 ## Layout of the repository
 
