@@ -68,7 +68,7 @@ retiming, runs/review-2.rst).
   simulation and mutants quick, and the worst case meets its goal by 1.6 Mpps.
 - Mutant survivors are listed in runs/coverage-mutants.rst. The two in the column's shared-walk logic are killed by
   the shared-walk phase of `test=flow`, which was added after the column's recorded run.
-- `make ci` takes about 30 minutes, over the 20 aimed at.
+- `make ci` takes about 25 minutes, over the 20 aimed at.
 - `duplicates` shows repeated code left as it is to keep the signed-off layouts: the rows that a new walk loads at
   allocation repeat the context's own next-row logic (`rtl/acl_column_contexts.sv`), the ECO's detailed route and
   fill repeat those of `flow/route.tcl` and `flow/top/route.tcl`, the port-buffer code of `flow/stitch.tcl` stands
@@ -102,7 +102,8 @@ Verilator, KLayout, Python 3 with pytest, and the sign-off command `signoff`, wh
 
 It runs the model's and the own checks' tests, the testbench with its internal checks, the bench at every level
 with coverage (and mutants at the top), the column's flow through global placement with its equivalence proof,
-sign-off's early run at every level, the floorplan check and the four-state reset simulation, in about 30 minutes.
+sign-off's early run at every level, the floorplan check and the four-state reset simulation, in about 25 minutes
+(24 minutes in a fresh clone at commit `9a127f1`, 14 steps passed).
 `make final` takes both partitions to GDS, `make final-ormara_acl` the top, `make b-final` every level's
 B-stepping ECO into `build/b`, `make signoff` builds both steppings and runs the sign-off command and the own
 checks at every level, and `python3 model/gen_cases.py` regenerates `tests/cases/`. Each level's hand-off views
