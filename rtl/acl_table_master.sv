@@ -18,7 +18,7 @@ module acl_table_master (
   output logic [12:0]  tp_addr,
   output logic [31:0]  tp_wdata,
   input  logic [4:0]   tp_ack,
-  input  logic [159:0] tp_rdata
+  input  logic [31:0]  tp_rdata
 );
 
   // partitions sweep their memories for 256 cycles after reset; the margin covers their local reset registers
@@ -114,16 +114,7 @@ module acl_table_master (
     end
   end
 
-  // acknowledge and read data from the partition of the command
-  logic [31:0] response;
-
-  always_comb begin
-    response = '0;
-    for (int target = 0; target < TARGETS; target++) begin
-      response = response | ({32{target_q[target]}} & tp_rdata[32 * target +: 32]);
-    end
-  end
-
+  // acknowledge and read data from the partition of the command; the read bus carries only acknowledged words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_q <= 1'b0;
@@ -134,7 +125,7 @@ module acl_table_master (
   end
 
   always_ff @(posedge clk) begin
-    response_q <= response;
+    response_q <= tp_rdata;
   end
 
   // write lanes shift down after each transfer, so lane 0 always drives the port

@@ -118,7 +118,16 @@ module ormara_acl
   logic [TP_ADDR_W-1:0]         tp_addr;
   logic [TP_DATA_W-1:0]         tp_wdata;
   logic [TARGETS-1:0]           tp_ack;
-  logic [TARGETS*TP_DATA_W-1:0] tp_rdata;
+  logic [TP_DATA_W-1:0]         tp_rdata [TARGETS];
+  logic [TP_DATA_W-1:0]         tp_read_bus [TARGETS+1];
+
+  // One read bus runs along the channel from u_col3 to the master. Each partition's word joins it under that
+  // partition's own acknowledge, so the bus needs no select from the master and stays one word wide.
+  assign tp_read_bus[TARGETS] = '0;
+
+  for (genvar target = 0; target < TARGETS; target++) begin : g_read_bus
+    assign tp_read_bus[target] = tp_read_bus[target + 1] | ({TP_DATA_W{tp_ack[target]}} & tp_rdata[target]);
+  end
 
   acl_table_master u_table (
     .clk       (clk),
@@ -138,7 +147,7 @@ module ormara_acl
     .tp_addr   (tp_addr),
     .tp_wdata  (tp_wdata),
     .tp_ack    (tp_ack),
-    .tp_rdata  (tp_rdata)
+    .tp_rdata  (tp_read_bus[0])
   );
 
   // spine: head, four columns, result return to the head
@@ -173,7 +182,7 @@ module ormara_acl
     .tp_addr     (tp_addr),
     .tp_wdata    (tp_wdata),
     .tp_ack      (tp_ack[0]),
-    .tp_rdata    (tp_rdata[0+:TP_DATA_W]),
+    .tp_rdata    (tp_rdata[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in),
@@ -194,7 +203,7 @@ module ormara_acl
     .tp_addr     (tp_addr),
     .tp_wdata    (tp_wdata),
     .tp_ack      (tp_ack[1]),
-    .tp_rdata    (tp_rdata[1*TP_DATA_W+:TP_DATA_W]),
+    .tp_rdata    (tp_rdata[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_link[0]),
@@ -215,7 +224,7 @@ module ormara_acl
     .tp_addr     (tp_addr),
     .tp_wdata    (tp_wdata),
     .tp_ack      (tp_ack[2]),
-    .tp_rdata    (tp_rdata[2*TP_DATA_W+:TP_DATA_W]),
+    .tp_rdata    (tp_rdata[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_link[1]),
@@ -236,7 +245,7 @@ module ormara_acl
     .tp_addr     (tp_addr),
     .tp_wdata    (tp_wdata),
     .tp_ack      (tp_ack[3]),
-    .tp_rdata    (tp_rdata[3*TP_DATA_W+:TP_DATA_W]),
+    .tp_rdata    (tp_rdata[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_link[2]),
@@ -257,7 +266,7 @@ module ormara_acl
     .tp_addr     (tp_addr),
     .tp_wdata    (tp_wdata),
     .tp_ack      (tp_ack[4]),
-    .tp_rdata    (tp_rdata[4*TP_DATA_W+:TP_DATA_W]),
+    .tp_rdata    (tp_rdata[4]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_link[3]),
