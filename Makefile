@@ -56,12 +56,12 @@ AFTER_place = $(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.log) &&
   python3 flow/cell_counts.py $(BUILD)/$(1)/place.v > $(BUILD)/$(1)/place.counts.txt &&
 
 TIMING_INPUTS = constraints/$(1).func.sdc flow/constraints.tcl flow/report.tcl
-INPUTS_stitch = constraints/$(1).func.sdc flow/constraints.tcl
+INPUTS_stitch = constraints/$(1).func.sdc flow/constraints.tcl flow/port_buffers.tcl
 OUTPUTS_stitch = $(BUILD)/$(1)/scan_chains.txt
 INPUTS_cts = $(TIMING_INPUTS)
 INPUTS_groute = $(TIMING_INPUTS)
 OUTPUTS_groute = $(BUILD)/$(1)/groute.congestion.rpt
-INPUTS_route = $(TIMING_INPUTS) flow/route_checks.tcl
+INPUTS_route = $(TIMING_INPUTS) flow/route_checks.tcl flow/route_and_fill.tcl
 OUTPUTS_route = $(BUILD)/$(1)/route.drc.rpt
 
 # the final stage writes the layout for sign-off, then each corner's timing view, the GDS and a picture

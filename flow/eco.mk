@@ -3,7 +3,7 @@
 
 ECO_BASE := build
 ECO_BUILD := $(ECO_BASE)/b
-ECO_INPUTS := flow/eco_repair.tcl flow/eco.py constraints/b_stepping.sdc $(LAYOUT_COMMON)
+ECO_INPUTS := flow/eco_repair.tcl flow/route_and_fill.tcl flow/eco.py constraints/b_stepping.sdc $(LAYOUT_COMMON)
 ECO_TOP_INPUTS := $(TOP_TIMING) $(BUILD)/$(TOP)/partitions.stamp constraints/$(TOP).func.b_stepping.sdc \
   constraints/$(TOP).shift.b_stepping.sdc flow/top/open.tcl flow/top/partitions.tcl tools/top_hooks.tcl
 

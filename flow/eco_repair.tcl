@@ -66,13 +66,7 @@ foreach net [dict values $touched] {
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer $route_min_layer \
-    -top_routing_layer $route_max_layer
-filler_placement [concat $route_decaps $route_fillers]
-global_connect
-check_placement
-detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer $route_min_layer \
-    -top_routing_layer $route_max_layer
+source flow/route_and_fill.tcl
 
 source flow/save.tcl
 source flow/route_checks.tcl

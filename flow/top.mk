@@ -36,10 +36,10 @@ TOP_INPUTS_floorplan := $(BUILD)/$(TOP)/partitions.stamp $(BUILD)/$(TOP)/synth.s
 TOP_INPUTS_pins := flow/pins.py
 TOP_INPUTS_grid := flow/grid.py
 TOP_INPUTS_place := flow/place.tcl constraints/$(TOP).func.sdc flow/checks.tcl flow/top/picture.tcl
-TOP_INPUTS_stitch := constraints/$(TOP).func.sdc flow/constraints.tcl flow/top/constraints.tcl
+TOP_INPUTS_stitch := constraints/$(TOP).func.sdc flow/constraints.tcl flow/top/constraints.tcl flow/port_buffers.tcl
 TOP_INPUTS_cts := $(TOP_TIMING)
 TOP_INPUTS_groute := $(TOP_TIMING) flow/top/congestion.py
-TOP_INPUTS_route := $(TOP_TIMING) flow/route_checks.tcl
+TOP_INPUTS_route := $(TOP_TIMING) flow/route_checks.tcl flow/route_and_fill.tcl
 TOP_INPUTS_final := $(TOP_TIMING) $(BUILD)/$(TOP)/scan_chains.txt flow/top/chains.tcl flow/top/stream.py \
   flow/top/picture.tcl $(PARTITION_GDS)
 
