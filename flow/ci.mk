@@ -8,30 +8,52 @@ CI_JOBS ?= 8
 # mutants once, at the top, whose RTL is every module: the partitions run the same bench
 CI_CHECKS_ormara_acl ?= lock,design,bench,coverage,mutants
 CI_LOGS := $(BUILD)/ci
-CI_STEPS := pytest testbench $(addprefix bench-,$(LEVELS)) place-acl_column equiv-acl_column test-equiv \
-  $(addprefix early-,$(LEVELS)) floorplan-acl_column xcheck test-xcheck
 CI_PLACED := $(BUILD)/acl_column/place.stamp
 SIGNOFF := signoff run -j $(CI_JOBS)
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# Lanes run side by side, each one step at a time with its own share of the cores, and the shares add up to 14 of
+# the machine's 15. The steps that read the column's placement follow it in its lane. The lanes are balanced by the
+# steps' times: the top's mutants alone take about as long as either other lane.
+CI_LANES := mutants column benches
+CI_LANE_mutants := bench-ormara_acl
+CI_LANE_column := place-acl_column equiv-acl_column test-equiv early-acl_column floorplan-acl_column early-acl_head \
+  bench-acl_head
+CI_LANE_benches := pytest testbench early-ormara_acl xcheck test-xcheck bench-acl_column
+CI_CORES_mutants := 7
+CI_CORES_column := 4
+CI_CORES_benches := 3
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
+# the steps are not declared phony, so that a step without a rule fails
+.PHONY: ci $(addprefix ci-lane-,$(CI_LANES))
+
+# Each step writes its whole output to its log and a line of result and time beside it. A step without that line
+# did not finish and counts as failed.
 ci:
-	@mkdir -p $(CI_LOGS) && passed=0 && failed=0 && summary="" && \
+	@mkdir -p $(CI_LOGS) && rm -f $(CI_LOGS)/*.result && start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES)); \
+	echo; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step 2>&1 | tee $(CI_LOGS)/$$step.log; then \
-	    result=pass; passed=$$((passed + 1)); \
+	  if grep -qs '^pass ' $(CI_LOGS)/$$step.result; then \
+	    passed=$$((passed + 1)); cat $(CI_LOGS)/$$step.result; \
 	  else \
-	    result=FAIL; failed=$$((failed + 1)); \
+	    failed=$$((failed + 1)); cat $(CI_LOGS)/$$step.result 2>/dev/null || printf 'FAIL %-22s   did not finish\n' $$step; \
 	  fi; \
-	  line=$$(printf '%-4s %-22s %5d s' $$result $$step $$(( $$(date +%s) - start ))); \
-	  echo "$$line"; \
-	  summary="$$summary$$line"$$'\n'; \
 	done; \
-	echo; printf '%s' "$$summary"; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]
+
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	@for step in $(CI_LANE_$*); do \
+	  echo "== $$step ($(CI_CORES_$*) cores)"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory CI_JOBS=$(CI_CORES_$*) ci-$$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	    result=pass; \
+	  else \
+	    result=FAIL; tail -20 $(CI_LOGS)/$$step.log | sed "s/^/$$step: /"; \
+	  fi; \
+	  printf '%-4s %-22s %5d s\n' $$result $$step $$(( $$(date +%s) - start )) | tee $(CI_LOGS)/$$step.result; \
+	done
 
 # python tests; pytest's exit 5 (nothing collected) fails the step like any other
 ci-pytest:
@@ -71,5 +93,6 @@ ci-floorplan-acl_column:
 	python3 scripts/check_floorplan.py acl_column
 
 # four-state reset simulation, and its own test on a register without reset
+ci-xcheck ci-test-xcheck: XCHECK_THREADS = $(CI_JOBS)
 ci-xcheck: xcheck
 ci-test-xcheck: test-xcheck
