@@ -7,8 +7,62 @@ set sdc_messages [utl::teeStringEnd]
 
 set_routing_layers -signal $place_min_layer-$place_max_layer -clock M4-$place_max_layer
 set_global_routing_layer_adjustment $place_min_layer-$place_max_layer 0.25
-global_placement -timing_driven -density $place_density
+# The placer's own repair runs on the rough placement at overflow 0.3 and 0.18, and its buffers then outlast the
+# spreading that they were planned for, so the netlist is repaired once on the final placement instead.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 estimate_parasitics -placement
+
+# The repair buffers a weak driver rather than size it, registers among them, which costs a cell for every net of a
+# register or small gate that crosses the slew limit at the slow corner. Each driver over the sizing target takes the
+# smallest equivalent cell that meets it first. The target lies under the limit because the repair also buffers nets
+# that meet the limit too narrowly for the routes to come.
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set sized 0
+foreach net [get_nets *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || [worst_load_slew $net] <= $place_driver_slew} {
+        continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(\w+?)x\w+(_ASAP7_75t_\w+)$} $cell -> family flavour] || [regexp {^(BUF|HB|ICG|CKINV)} $cell]} {
+        continue
+    }
+    set present [lindex [get_lib_cells */$cell] 0]
+    set larger {}
+    foreach other [get_lib_cells -quiet */${family}x*$flavour] {
+        set barred 0
+        foreach pattern $dont_use {
+            set barred [expr {$barred || [string match $pattern [get_name $other]]}]
+        }
+        if {!$barred && [get_property $other area] > [get_property $present area]
+                && [sta::equiv_cells $present $other]} {
+            lappend larger [list $other [get_property $other area]]
+        }
+    }
+    set met 0
+    foreach option [lsort -real -index 1 $larger] {
+        replace_cell $inst [lindex $option 0]
+        if {[worst_load_slew $net] <= $place_driver_slew} {
+            set met 1
+            incr sized
+            break
+        }
+    }
+    if {!$met} {
+        replace_cell $inst $present
+    }
+}
+puts "drivers sized for slew: $sized"
+
+repair_design
 
 report_design_area
 report_wns -digits 1
