@@ -1,11 +1,11 @@
 source flow/open.tcl
 source flow/constraints.tcl
 source flow/report.tcl
-set_wire_rc -clock -layer $cts_wire_layer
+set_wire_rc -clock -layers $cts_wire_layers
 
 estimate_parasitics -placement
 clock_tree_synthesis {*}[clock_tree_bounds $cts_max_slew $cts_max_skew] -sink_clustering_size $cts_cluster_size \
-    -buf_list $cts_buffers -root_buf $cts_root_buffer
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -distance_between_buffers $cts_buffer_distance
 
 # the tree is estimated on the upper layers, so its nets are routed there
 set clock_nets {}

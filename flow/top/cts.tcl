@@ -6,14 +6,14 @@ source flow/top/modes.tcl
 
 # The tree and its delay chains are timed on wires as extraction will read them: with the layers' values alone,
 # the long trunks to the partitions read 15% slow against the chains' cells, which then come out late.
-set_wire_rc -clock -layer $cts_wire_layer
+set_wire_rc -clock -layers $cts_wire_layers
 estimate_as_extracted $platform/rcx_patterns.rules
 
 # The tree builder takes each partition's clock tree from its view, so the top's registers come out level with
 # the partitions' own.
 estimate_parasitics -placement
 clock_tree_synthesis {*}[clock_tree_bounds $cts_max_slew $cts_max_skew] -sink_clustering_size $cts_cluster_size \
-    -buf_list $cts_buffers -root_buf $cts_root_buffer
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -distance_between_buffers $cts_buffer_distance
 
 set clock_nets {}
 foreach net [$block getNets] {
@@ -29,10 +29,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay buffers go ahead of a clock sink until it lies level with a target: each one is timed, and the chain ends
-# within half a buffer. The measure gives how far the sink is ahead, in ps.
+# within half a buffer. The measure gives how far the sink is ahead, in ps. A sink that is ahead by less than half
+# of the last chain's step gets no buffer, since one would leave it further behind than it is ahead.
 proc line_up {name where measure} {
     set ahead [uplevel #0 $measure]
-    set step $ahead
+    set step [expr {[info exists ::delay_step] ? $::delay_step : $ahead}]
     set added {}
     while {$ahead > $step / 2} {
         set before $ahead
@@ -44,6 +45,7 @@ proc line_up {name where measure} {
         if {$step <= 0} {
             error "a delay buffer ahead of $name gains nothing"
         }
+        set ::delay_step $step
     }
     if {[llength $added]} {
         set_dont_touch $added
