@@ -116,6 +116,7 @@ $(foreach level,$(PARTITIONS),$(foreach stage,$(STAGES) $(ROUTE_STAGES),$(eval $
 # the top level on its L outline
 -include flow/top.mk
 include flow/eco.mk
+include flow/handoff.mk
 include flow/ci.mk
 include flow/targets.mk
 include flow/signoff.mk
