@@ -7,8 +7,10 @@ if {[info exists ::env(BUILD_ROOT)]} {
 }
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 
-# the platform bars its smallest drives to ease routing; DFFHQx4 has no scan twin
-set dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7*}
+# The platform bars its smallest drives to ease routing, and DFFHQx4 has no scan twin. The clock inverters stay
+# out of data nets, where the repair took them for inverter pairs, and the scan chain checks trace only buffers and
+# inverters of the data families.
+set dont_use {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* CKINVDC*}
 
 # slow corner by threshold flavour, macros last since the first library sets the units
 set libraries {}
