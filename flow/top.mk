@@ -91,11 +91,12 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 TOP_HANDOFF := $(BUILD)/$(TOP)/views
 TOP_HANDOFF_FILES := $(TOP_HANDOFF)/$(TOP).lef $(TOP_HANDOFF)/$(TOP).v $(TOP_HANDOFF)/$(TOP).sdc \
   $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/$(TOP)_$(corner).lib $(TOP_HANDOFF)/$(TOP)_$(corner).spef)
-$(BUILD)/$(TOP)/views.stamp: $(BUILD)/$(TOP)/final.stamp flow/top/handoff.tcl flow/top/views.tcl $(TOP_COMMON) \
-  constraints/$(TOP).func.sdc flow/report.tcl FORCE
+$(BUILD)/$(TOP)/views.stamp: $(BUILD)/$(TOP)/final.stamp flow/top/handoff.tcl flow/top/abstract.py flow/top/views.tcl \
+  $(TOP_COMMON) constraints/$(TOP).func.sdc flow/report.tcl FORCE
 	@$(STAMP) check $@ $(TOP_HANDOFF_FILES) -- $(filter-out FORCE,$^) || { \
 	  start=$$(date +%s) && echo "views $(TOP)" && mkdir -p $(TOP_HANDOFF) && \
 	  STAGE=handoff FROM=final $(call layout,$(TOP),flow/top/handoff.tcl,$(BUILD)/$(TOP)/handoff.log) && \
+	  $(TOP_PYTHON) flow/top/abstract.py $(TOP_HANDOFF)/$(TOP).lef && \
 	  $(foreach corner,$(VIEW_CORNERS),STAGE=views FROM=final CORNERS=$(corner) \
 	    $(call layout,$(TOP),flow/top/views.tcl,$(BUILD)/$(TOP)/views.$(corner).log) &&) \
 	  echo "views $(TOP): $$(( $$(date +%s) - start )) s" && \
