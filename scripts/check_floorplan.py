@@ -16,9 +16,8 @@ UTILIZATION_TOLERANCE = 0.01
 MAX_LAYER = {"acl_column": "M6", "acl_head": "M6", "ormara_acl": "M7"}
 CHAINS = 8
 TOP = "ormara_acl"
-TOP_ORIENTATION = {"u_head": "N", "u_col0": "N", "u_col1": "N", "u_col2": "FS", "u_col3": "FS"}
-# the partition that lies west of the top region and the one east of it, in the south row
-TOP_REGION_NEIGHBOURS = ("u_head", "u_col2")
+TOP_ORIENTATION = {"u_head": "FS", "u_col0": "N", "u_col1": "FS", "u_col2": "FS", "u_col3": "FS"}
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_(R|L|SL)$")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ODB_ORIENTATION = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN", "R90": "W", "R270": "E", "MXR90": "FW",
                    "MYR90": "FE"}
@@ -425,23 +424,73 @@ def check_pins(report, level, design, masters):
         for side in sides:
             counts[side] = counts.get(side, 0) + 1
 
-    # the top's south pins lie under the top region
+    # the top's south pins lie under its own slot, or under a gap of the south row, never under a partition
     if level == TOP and not faults:
-        west, east = (macro_box(design, masters, name) for name in TOP_REGION_NEIGHBOURS)
+        slot = top_slot(design, masters)
+        boxes = partition_boxes(design, masters)
         for name, pin in design["pins"].items():
             if pin["use"] in SUPPLY_USES or "south" not in pin_edge(edges, pin["shapes"]):
                 continue
             x0, _, x1, _ = pin["shapes"][0][1]
-            if not (west[2] <= x0 and x1 <= east[0]):
-                faults.append(f"{name} is not under the top region")
+            under = [partition for partition, box in boxes.items()
+                     if box[0] < x1 and x0 < box[2] and box[1] < slot_top(slot)]
+            if slot is None or under or x1 <= slot[0]:
+                faults.append(f"{name} is not under the top's slot or a gap of the south row")
     summary = ", ".join(f"{count} {side}" for side, count in sorted(counts.items()))
     report.line(not faults, level, "pin sides", listed(faults) if faults else summary)
 
 
-def macro_box(design, masters, name):
-    if name not in design["components"]:
-        raise Fault(f"no instance {name}")
-    return box_of(design, masters, name)
+def partition_boxes(design, masters):
+    return {name: box_of(design, masters, name) for name, (master, place) in design["components"].items()
+            if masters[master]["class"].startswith("BLOCK") and place}
+
+
+def top_slot(design, masters, channel=12.0):
+    """The south row's span west of its first partition, less a channel, from the block's west partition edge; None
+    where the south row has no room there."""
+    boxes = partition_boxes(design, masters)
+    if not boxes:
+        raise Fault("no partition is placed")
+    ys = [y for _, y in design["die"]]
+    middle = (min(ys) + max(ys)) / 2
+    south = [box for box in boxes.values() if box[3] <= middle + 1e-6]
+    if not south:
+        return None
+    west = min(box[0] for box in boxes.values())
+    east = min(box[0] for box in south) - channel
+    if east - west <= 0:
+        return None
+    return (west, min(box[1] for box in south), east, max(box[3] for box in south))
+
+
+def slot_top(slot):
+    return slot[3] if slot else 0.0
+
+
+def check_top_slot(report, design, masters, config):
+    channel = config["slot"]["channel"]
+    density = config["place"]["density"]
+    slot = top_slot(design, masters, channel)
+    if slot is None:
+        report.line(False, TOP, "top slot", "the south row has no slot for the top's own logic west of its partitions")
+        return
+    inside, total, outside = 0.0, 0.0, 0
+    for name, (master, place) in design["components"].items():
+        kind = masters.get(master, {}).get("class", "")
+        if place is None or kind.startswith("BLOCK") or PHYSICAL.match(master):
+            continue
+        box = box_of(design, masters, name)
+        total += area(box)
+        if slot[0] <= (box[0] + box[2]) / 2 <= slot[2] and slot[1] <= (box[1] + box[3]) / 2 <= slot[3]:
+            inside += area(box)
+        else:
+            outside += 1
+    share = inside / area(slot)
+    message = (f"x {slot[0]:.3f} to {slot[2]:.3f} ({slot[2] - slot[0]:.3f} um wide), y {slot[1]:.3f} to "
+               f"{slot[3]:.3f}; {inside:.1f} of the top's {total:.1f} um2 of cells in it, {100 * share:.1f}% of its "
+               f"area; {outside} cells in the channels and strips")
+    report.line(share <= density, TOP, "top slot", message if share <= density
+                else f"{message}, over the placement density {density}")
 
 
 def check_macro_orientation(report, level, design, masters):
@@ -537,10 +586,8 @@ def check_outline(report, design, masters):
 
 def check_channels(report, design, masters, config):
     limit = config["slot"]["channel"]
-    boxes = {name: box_of(design, masters, name) for name, (master, place) in design["components"].items()
-             if masters[master]["class"].startswith("BLOCK") and place}
-    narrowest = min(box[2] - box[0] for box in boxes.values())
-    channels, faults, regions = [], [], []
+    boxes = partition_boxes(design, masters)
+    channels, faults = [], []
     for a, box_a in boxes.items():
         for b, box_b in boxes.items():
             for axis in (0, 1):
@@ -555,20 +602,14 @@ def check_channels(report, design, masters, config):
                            and box_c[axis + 2] <= box_b[axis] + 1e-6 and box_c[other] < high and low < box_c[other + 2]]
                 if between:
                     continue
-                if axis == 0 and gap >= narrowest:
-                    regions.append((a, b, gap))
-                    continue
                 channels.append((a, b, gap))
                 if gap > limit + 1e-3:
                     faults.append(f"{a} to {b} is {gap:.3f} um")
-    if len(regions) != 1 or regions[0][:2] != TOP_REGION_NEIGHBOURS:
-        faults.append(f"the top region should be the one wide gap, between {' and '.join(TOP_REGION_NEIGHBOURS)}, "
-                      f"found {', '.join(f'{a} to {b}' for a, b, _ in regions) or 'none'}")
-    widest = max((gap for _, _, gap in channels), default=0.0)
+    listing = ", ".join(f"{a} to {b} {gap:.3f}" for a, b, gap in channels)
     report.line(not faults and bool(channels), TOP, "channels",
-                "; ".join(faults) if faults else f"{len(channels)} channels between partitions, "
-                                                 f"{min(gap for _, _, gap in channels):.3f} to {widest:.3f} um "
-                                                 f"(limit {limit} um)")
+                "; ".join(faults) + f" (limit {limit} um)" if faults else
+                f"{len(channels)} gaps between neighbouring partitions, {listing} um (limit {limit} um)"
+                if channels else "no two partitions face each other")
 
 
 def check_chains(report, level, design, masters, config, stitched_required):
@@ -672,6 +713,7 @@ def main():
             if level == TOP:
                 check_outline(report, design, masters)
                 check_channels(report, design, masters, config)
+                check_top_slot(report, design, masters, config)
         except (Fault, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
             report.line(False, level, "read", f"cannot check {path}: {error!r}")
     return 1 if report.failed else 0

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Top pins: west groups on the tracks of the facing partition's own pins, south groups centred under the top
-region."""
+slot or under a gap of the south row."""
 
 import sys
 
@@ -59,10 +59,25 @@ def main():
             lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{0.000 {y:.3f}}} "
                          f"-force_to_die_boundary")
 
-    # south: the groups in order, one pitch apart, centred under the top region
+    # south: a group given a gap stands centred under the gap between two partitions of the south row
     layer = settings["layer"]
     pitch = plan.TRACKS[layer][1] * settings["pitch_tracks"]
-    groups = [pins.expand(group["ports"], bits, taken) for group in settings["group"] if group["edge"] == "south"]
+    for group in [group for group in settings["group"] if group["edge"] == "south" and "gap" in group]:
+        west_slot, east_slot = (layout["slots"][name] for name in group["gap"])
+        west_end = west_slot["origin"][0] + west_slot["size"][0]
+        names = pins.expand(group["ports"], bits, taken)
+        x = (west_end + east_slot["origin"][0] - (len(names) - 1) * pitch) / 2
+        for name in names:
+            along = plan.on_track(x, layer)
+            if not west_end < along < east_slot["origin"][0]:
+                sys.exit(f"pins: {name} does not fit under the gap between {' and '.join(group['gap'])}")
+            lines.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{along:.3f} 0.000}} "
+                         f"-force_to_die_boundary")
+            x += pitch
+
+    # the other south groups in order, one pitch apart, centred under the top slot
+    groups = [pins.expand(group["ports"], bits, taken) for group in settings["group"]
+              if group["edge"] == "south" and "gap" not in group]
     count = sum(len(names) for names in groups) + len(groups) - 1
     west, _, east, _ = layout["top_region"]
     if (count - 1) * pitch > east - west:

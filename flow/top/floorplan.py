@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The top's L outline: six slots of one height around the spine channel, sized by the partitions' own floorplans."""
+"""The top's L outline: two rows of slots of one height on either side of the spine channel, sized by the
+partitions' own floorplans."""
 
 import sys
 
@@ -15,15 +16,14 @@ def main():
     step = floorplan["origin_step"]
     margin = floorplan["core_margin"]
     south_row, north_row = floorplan["south_row"], floorplan["north_row"]
-    if south_row.count("top") != 1 or "top" in north_row:
-        sys.exit("floorplan: the south row needs exactly one top region")
+    under = floorplan["under"]
+    if south_row[0] != "top" or south_row.count("top") != 1 or "top" in north_row:
+        sys.exit("floorplan: the south row must start with the top's slot, and only there")
 
     # partition sizes from their own plans
     cells = {name: master for master, name in plan.instances(plan.netlist(LEVEL))}
     size = {}
-    for name in south_row + north_row:
-        if name == "top":
-            continue
+    for name in south_row[1:] + north_row:
         if name not in cells:
             sys.exit(f"floorplan: {name} is not in the netlist")
         die = plan.read_plan(cells[name])["die"]
@@ -35,37 +35,37 @@ def main():
     quarter_y = round(plan.snap_down(channel_south + channel, plan.ROW_HEIGHT), 3)
     height = round(2 * quarter_y, 3)
 
-    def row(names, top_width=0.0):
-        """West edges of a row's partitions, the row's east end, and the top region's span."""
-        places, x, region = {}, floorplan["west_strip"], None
-        for index, name in enumerate(names):
-            if name == "top":
-                region = [round(x + channel, 3), round(x + channel + top_width, 3)]
-                x = region[1]
-                continue
-            if index:
-                x = plan.snap_down(x + channel, step)
-            places[name] = round(x, 3)
-            x += size[name][0]
-        return places, round(x, 3), region
+    # the north row from the west strip, a channel between neighbours
+    north, x = {}, floorplan["west_strip"]
+    for index, name in enumerate(north_row):
+        if index:
+            x = plan.snap_down(x + channel, step)
+        north[name] = round(x, 3)
+        x += size[name][0]
+    north_end = round(x, 3)
 
-    # the top region is a column slot wide, or wider where the north row would reach past the quarter line
-    north, north_end, _ = row(north_row)
-    top_width = max(width for width, _ in size.values())
-    for _ in range(20):
-        south, south_end, region = row(south_row, top_width)
-        width = round(plan.snap_up(south_end + margin, 2 * plan.GRID), 3)
-        short = north_end + margin - width / 2
-        if short <= 0:
-            break
-        top_width += 2 * short
-    else:
-        sys.exit("floorplan: no width puts the north row west of the quarter line")
+    # the south row: a partition named in 'under' stands below its north partner, the rest follow a channel apart;
+    # the top's slot takes what is left west of the first partition
+    south, x = {}, None
+    for name in south_row[1:]:
+        if name in under:
+            x = north[under[name]]
+        elif x is None:
+            sys.exit(f"floorplan: {name} follows no partition of the south row")
+        else:
+            x = plan.snap_down(x + channel, step)
+        south[name] = round(x, 3)
+        x += size[name][0]
+    south_end = round(x, 3)
+    region = [floorplan["west_strip"], round(south[south_row[1]] - channel, 3)]
+    if region[1] <= region[0]:
+        sys.exit("floorplan: no room for the top's slot west of the south row")
+
+    # the box is as wide as the south row, and the north row must end west of the quarter line
+    width = round(plan.snap_up(south_end + margin, 2 * plan.GRID), 3)
     quarter_x = round(width / 2, 3)
-
-    # the top region ends a channel short of its east neighbour
-    after = south_row[south_row.index("top") + 1]
-    region[1] = round(south[after] - channel, 3)
+    if north_end + margin > quarter_x:
+        sys.exit(f"floorplan: the north row ends at x {north_end:.3f}, past the quarter line at {quarter_x:.3f}")
 
     slots = {}
     orientation = floorplan["orientation"]
@@ -73,7 +73,13 @@ def main():
         slots[name] = {"cell": cells[name], "origin": [x, round(channel_south - size[name][1], 3)],
                        "size": list(size[name]), "orientation": orientation[name]}
     for name, x in north.items():
-        slots[name] = {"cell": cells[name], "origin": [x, quarter_y], "size": list(size[name]),
+        y = quarter_y
+        # Mirrored top to bottom, a partition's M4 pins on its west edge leave the top's tracks unless the origin
+        # moves up by part of a track.
+        if orientation[name] == "MX":
+            offset, pitch = plan.TRACKS["M4"]
+            y = round(y + (2 * offset - (y + size[name][1])) % pitch, 3)
+        slots[name] = {"cell": cells[name], "origin": [x, y], "size": list(size[name]),
                        "orientation": orientation[name]}
 
     # the core keeps the margin from every die edge, the notch's included
@@ -108,7 +114,7 @@ def main():
     (plan.plan_dir(LEVEL) / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 
     print(f"{LEVEL}: bounding box {width:.3f} x {height:.3f} um, quarter lines x {quarter_x:.3f} and y {quarter_y:.3f}")
-    print(f"  spine channel y {channel_south:.3f} to {quarter_y:.3f}, top region x {region[0]:.3f} to {region[1]:.3f}, "
+    print(f"  spine channel y {channel_south:.3f} to {quarter_y:.3f}, top slot x {region[0]:.3f} to {region[1]:.3f}, "
           f"north row ends at x {north_end:.3f}")
     for name, slot in slots.items():
         x, y = slot["origin"]

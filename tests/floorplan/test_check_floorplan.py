@@ -27,22 +27,30 @@ def changed(old, new):
 def test_good_top_passes(tmp_path):
     status, lines = check(tmp_path, GOOD)
     assert status == 0, lines
-    assert len(lines) == 7
+    assert len(lines) == 8
     assert all(line.startswith("PASS ormara_acl ") for line in lines)
 
 
 @pytest.mark.parametrize("old, new, line", [
     # a south pin moved east of the quarter line, onto the notch's lower edge
-    ("+ FIXED ( 72028 42 ) N", "+ FIXED ( 150016 74118 ) N", "FAIL ormara_acl pin sides: clk is on a notch edge"),
-    ("- _0001_ INVx1_ASAP7_75t_R + PLACED ( 60000 2160 ) N",
+    ("+ FIXED ( 22028 42 ) N", "+ FIXED ( 150016 74118 ) N", "FAIL ormara_acl pin sides: clk is on a notch edge"),
+    # a south pin east of the top's slot, under u_col1
+    ("+ FIXED ( 22028 42 ) N", "+ FIXED ( 60028 42 ) N", "FAIL ormara_acl pin sides: clk is not under the top's slot or a gap of the south row"),
+    ("- _0001_ INVx1_ASAP7_75t_R + PLACED ( 20000 2160 ) N",
      "- _0001_ INVx1_ASAP7_75t_R + PLACED ( 150000 100000 ) N",
      "FAIL ormara_acl L outline: in the north-east quarter: cell _0001_"),
-    ("- u_col2 acl_column + FIXED ( 107120 2160 ) FS", "- u_col2 acl_column + FIXED ( 107120 2160 ) N",
+    ("- u_col2 acl_column + FIXED ( 100480 2160 ) FS", "- u_col2 acl_column + FIXED ( 100480 2160 ) N",
      "FAIL ormara_acl partition orientations: u_col2 is N, not FS"),
-    ("- u_col3 acl_column + FIXED ( 159120 2160 ) FS", "- u_col3 acl_column + FIXED ( 161120 2160 ) FS",
+    ("- u_col3 acl_column + FIXED ( 152480 2160 ) FS", "- u_col3 acl_column + FIXED ( 154480 2160 ) FS",
      "FAIL ormara_acl channels: u_col2 to u_col3 is 14.000 um"),
+    # a south row that starts at the west strip leaves the top no slot
+    ("- u_col1 acl_column + FIXED ( 48480 2160 ) FS", "- u_col1 acl_column + FIXED ( 6480 2160 ) FS",
+     "FAIL ormara_acl top slot: the south row has no slot"),
+    # a wide gap between neighbours fails wherever it lies
+    ("- u_col2 acl_column + FIXED ( 100480 2160 ) FS", "- u_col2 acl_column + FIXED ( 130480 2160 ) FS",
+     "FAIL ormara_acl channels: u_col1 to u_col2 is 42.000 um"),
     ("+ ROUTED M7 288", "+ ROUTED M8 288", "FAIL ormara_acl routing layers: net VDD has a wire on M8"),
-    ("ROW ROW_2 asap7sc7p5t 2160 136080 N DO 1800", "ROW ROW_2 asap7sc7p5t 2160 136080 N DO 3600",
+    ("ROW ROW_2 asap7sc7p5t 2160 136080 N DO 1750", "ROW ROW_2 asap7sc7p5t 2160 136080 N DO 3600",
      "FAIL ormara_acl L outline: in the north-east quarter: a row at (2.160, 136.080)"),
 ])
 def test_bad_top_fails(tmp_path, old, new, line):

@@ -3,39 +3,39 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN ormara_acl ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 201280 0 ) ( 201280 74160 ) ( 100640 74160 ) ( 100640 148320 ) ( 0 148320 ) ;
-ROW ROW_0 asap7sc7p5t 49560 2160 N DO 800 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 2160 63450 N DO 3647 BY 1 STEP 54 0 ;
-ROW ROW_2 asap7sc7p5t 2160 136080 N DO 1800 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 196800 0 ) ( 196800 74160 ) ( 98400 74160 ) ( 98400 148320 ) ( 0 148320 ) ;
+ROW ROW_0 asap7sc7p5t 6480 2160 N DO 555 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 2160 63450 N DO 3564 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 2160 136080 N DO 1750 BY 1 STEP 54 0 ;
 COMPONENTS 6 ;
-    - u_head acl_head + FIXED ( 6480 2160 ) N ;
-    - u_col0 acl_column + FIXED ( 6480 74160 ) N ;
-    - u_col1 acl_column + FIXED ( 58480 74160 ) N ;
-    - u_col2 acl_column + FIXED ( 107120 2160 ) FS ;
-    - u_col3 acl_column + FIXED ( 159120 2160 ) FS ;
-    - _0001_ INVx1_ASAP7_75t_R + PLACED ( 60000 2160 ) N ;
+    - u_head acl_head + FIXED ( 6480 74160 ) FS ;
+    - u_col0 acl_column + FIXED ( 48480 74160 ) N ;
+    - u_col1 acl_column + FIXED ( 48480 2160 ) FS ;
+    - u_col2 acl_column + FIXED ( 100480 2160 ) FS ;
+    - u_col3 acl_column + FIXED ( 152480 2160 ) FS ;
+    - _0001_ INVx1_ASAP7_75t_R + PLACED ( 20000 2160 ) N ;
 END COMPONENTS
 PINS 6 ;
     - key_valid + NET key_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + FIXED ( 42 42172 ) N ;
+        + FIXED ( 42 94172 ) N ;
     - axi_awvalid + NET axi_awvalid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 70012 42 ) N ;
+        + FIXED ( 20012 42 ) N ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 72028 42 ) N ;
+        + FIXED ( 22028 42 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 74044 42 ) N ;
+        + FIXED ( 24044 42 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 76060 42 ) N ;
+        + FIXED ( 26060 42 ) N ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER M7 ( -144 -71856 ) ( 144 71856 )
@@ -44,7 +44,7 @@ END PINS
 SPECIALNETS 1 ;
     - VDD ( PIN VDD ) + USE POWER
       + ROUTED M7 288 + SHAPE STRIPE ( 60016 2304 ) ( 60016 146016 )
-      NEW M7 288 + SHAPE STRIPE ( 150016 2304 ) ( 150016 72016 ) ;
+      NEW M7 288 + SHAPE STRIPE ( 146016 2304 ) ( 146016 72016 ) ;
 END SPECIALNETS
 NETS 7 ;
     - key_valid ( PIN key_valid ) ( u_head key_valid ) + USE SIGNAL ;
