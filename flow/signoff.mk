@@ -3,17 +3,32 @@
 
 .PHONY: signoff
 
+# The partitions' four configurations run side by side, then the two tops, whose levels check reads the partitions'
+# reports. Each run has its own folder and log under $(BUILD)/signoff; RECORD=1 renews runs/signoff.csv.
+SIGNOFF_RUN_JOBS ?= 4
+SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_PARTITION_CONFIGS := acl_column acl_head acl_column_b acl_head_b
+SIGNOFF_TOP_CONFIGS := ormara_acl ormara_acl_b
+
+# $(1) configurations run side by side; the shell's status is 1 when any of them does not pass
+define signoff_group
+runs=""; \
+for config in $(1); do \
+  signoff run signoff/$$config.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_RUN_JOBS) --out $(BUILD)/signoff/$$config \
+    > $(BUILD)/signoff/$$config.log 2>&1 & \
+  runs="$$runs $$!"; \
+done; \
+for run in $$runs; do wait $$run || status=1; done; \
+for config in $(1); do tail -n 1 $(BUILD)/signoff/$$config.log; done
+endef
+
 signoff:
 	$(MAKE) --no-print-directory final-acl_column final-acl_head
 	$(MAKE) --no-print-directory final-ormara_acl views-ormara_acl
 	$(MAKE) --no-print-directory b-final
-	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
-	done; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$${level}_b.toml --out $(BUILD)/signoff/$${level}_b || status=1; \
-	done; \
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	$(call signoff_group,$(SIGNOFF_PARTITION_CONFIGS)); \
+	$(call signoff_group,$(SIGNOFF_TOP_CONFIGS)); \
 	python3 scripts/check_floorplan.py $(LEVELS) || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
 	$(MAKE) --no-print-directory b-targets || status=1; \
