@@ -1,7 +1,8 @@
 # B-stepping: an ECO on every level's routed database, in a tree of its own beside the A-stepping's. make b-final
 # builds the A-stepping first, then each level's ECO and final stage, and the top's hand-off views, in build/b.
 
-ECO_BASE := build
+# the A-stepping's tree, which the sub-makes of the B-stepping are given, since their own BUILD is the B tree
+ECO_BASE ?= $(BUILD)
 ECO_BUILD := $(ECO_BASE)/b
 ECO_INPUTS := flow/eco_repair.tcl flow/route_and_fill.tcl flow/eco.py constraints/b_stepping.sdc $(LAYOUT_COMMON)
 ECO_TOP_INPUTS := $(TOP_TIMING) $(BUILD)/$(TOP)/partitions.stamp constraints/$(TOP).func.b_stepping.sdc \
@@ -10,10 +11,11 @@ ECO_TOP_INPUTS := $(TOP_TIMING) $(BUILD)/$(TOP)/partitions.stamp constraints/$(T
 .PHONY: b-final $(addprefix b-final-,$(LEVELS))
 
 b-final: final-acl_column final-acl_head final-$(TOP)
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) STEPPING=b final-acl_column final-acl_head final-$(TOP) views-$(TOP)
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) STEPPING=b final-acl_column final-acl_head \
+	  final-$(TOP) views-$(TOP)
 
 $(addprefix b-final-,$(LEVELS)): b-final-%: final-%
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) STEPPING=b final-$*
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) STEPPING=b final-$*
 
 ifeq ($(STEPPING),b)
 # $(1) level, $(2) script, $(3) its other inputs; the start is a copy of the A-stepping's final database, wires and

@@ -26,10 +26,8 @@ endef
 
 .PHONY: handoff
 
-# The ECO stage reads the A-stepping from ECO_BASE, which is the default tree unless it is given, so the B-stepping
-# is built with ECO_BASE set to this tree.
 handoff: final-acl_column final-acl_head final-$(TOP) views-$(TOP)
-	$(MAKE) --no-print-directory ECO_BASE=$(BUILD) b-final
+	$(MAKE) --no-print-directory b-final
 	@rm -rf $(HANDOFF) && \
 	$(foreach stepping,a b,$(foreach level,$(LEVELS),$(call handoff_views,$(stepping),$(level)))) \
 	commit=$$(git rev-parse HEAD) && \
