@@ -40,7 +40,8 @@ $(eval $(call eco_stage,$(TOP),flow/top/eco.tcl,$(ECO_TOP_INPUTS)))
 endif
 
 # the ECO's share of changed cells at every level, then the targets that sign-off does not measure, with the hold
-# buffers' limit of the B-stepping, flat timing on its constraints and the scan shift through its netlists
+# buffers' limit of the B-stepping, flat timing on its constraints, the scan shift through its netlists and clock
+# transition on its final DEFs
 .PHONY: b-targets
 b-targets:
 	@status=0; \
@@ -51,4 +52,5 @@ b-targets:
 	  || status=1; \
 	$(MAKE) --no-print-directory FLAT_BUILD=$(ECO_BUILD) FLAT_STEPPING=b flat-timing || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) scan-shift || status=1; \
+	$(MAKE) --no-print-directory CLOCK_BUILD=$(ECO_BUILD) CLOCK_STEPPING=b clock-transition || status=1; \
 	exit $$status

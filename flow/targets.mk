@@ -1,5 +1,6 @@
 # targets that sign-off does not measure: SLVT share, hold buffers and cell count, scan shift through every chain,
-# and flat timing across the levels; each takes the layouts as they stand and fails where one is missing
+# flat timing across the levels and clock transition at every clock pin; each takes the layouts as they stand and
+# fails where one is missing
 
 # the Makefile sets these; the defaults let the tests run this file alone
 BUILD ?= build
@@ -11,9 +12,9 @@ export FLOW_HOME
 include tools/scan.mk tools/timing.mk
 
 .PHONY: targets check-targets check-targets-placed scan-shift $(addprefix scan-shift-,$(LEVELS)) scan-shift-netlist flat-timing \
-  flat-timing-placed test-targets
+  flat-timing-placed clock-transition test-targets
 
-targets: check-targets scan-shift flat-timing
+targets: check-targets scan-shift flat-timing clock-transition
 
 # slvt share, hold-buffer area and cell count; the b-stepping eco runs with HOLD_LIMIT=10
 HOLD_LIMIT ?= 8
@@ -83,6 +84,38 @@ flat-timing:
 # until the top is routed: its placed netlist, without parasitics of its own
 flat-timing-placed:
 	@$(call flat_timing_run,place)
+
+# Clock transition at every pin of every clock net, one session per level and corner, on parasitics extracted
+# from the level's final DEF once for both corners. The top takes its partitions as abstracts and timing views, so
+# their own clock nets are checked at their own level.
+CLOCK_BUILD ?= $(BUILD)
+CLOCK_LEVELS ?= $(LEVELS)
+CLOCK_TOP ?= ormara_acl
+CLOCK_PARTITIONS ?= $(PARTITIONS)
+CLOCK_REPORTS ?= $(CLOCK_BUILD)/clock_transition
+
+clock-transition:
+	@mkdir -p $(CLOCK_REPORTS) && failed=0 && \
+	for level in $(CLOCK_LEVELS); do \
+	  partitions=; \
+	  if [ $$level = $(CLOCK_TOP) ]; then partitions="$(CLOCK_PARTITIONS)"; fi; \
+	  spef=$(CLOCK_REPORTS)/$$level.spef; \
+	  log=$(CLOCK_REPORTS)/$$level.extraction.log; \
+	  rm -f $$spef $$log; \
+	  $(call clock_parasitics,$(CLOCK_BUILD),$$level,$$partitions,$$spef,$$log) \
+	    || { failed=1; echo "extraction of $$level failed:"; tail -5 $$log; }; \
+	  for corner in slow fast; do \
+	    report=$(CLOCK_REPORTS)/$$level.$$corner.rpt; \
+	    log=$(CLOCK_REPORTS)/$$level.$$corner.log; \
+	    rm -f $$report $$log; \
+	    $(call clock_transition,$(CLOCK_BUILD),$$level,$$corner,$$partitions,$$spef,$$report,$$log) || failed=1; \
+	    grep -E '^(PASS|FAIL) ' $$log || { failed=1; \
+	      echo "FAIL clock transition $$level $(CLOCK_STEPPING) $$corner: no result"; tail -5 $$log; }; \
+	    grep -q '^PASS ' $$log || failed=1; \
+	  done; \
+	done; \
+	echo "reports: $(CLOCK_REPORTS)"; \
+	exit $$failed
 
 # each script on good and bad inputs
 test-targets:
