@@ -30,7 +30,7 @@ NAMES = (
     (re.compile(r"clkbuf_|clkload\d+$|\w+_delay\d*$"), "clock tree"),
     (re.compile(r"hold\d+$"), "hold"),
     (re.compile(r"(port_buffer|scan_in_buffer|scan_out_buffer)_\d+$"), "port buffers"),
-    (re.compile(r"load_slew\d+$"), "design repair"),
+    (re.compile(r"(load_slew|wire|max_cap|fanout)\d+$"), "design repair"),
     (re.compile(r"(rebuffer|remap|split|clone)\d+$"), "repair"),
     (re.compile(r"_\d+_$|.*[.$]"), "synthesis"),
 )
