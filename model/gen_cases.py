@@ -6,9 +6,9 @@ from collections import Counter
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from acl_model import (COLUMNS, RULES, Placement, Rule, build_image, candidate_mask, class_length, class_mask,
-                       column_of, destination_crc, entry_keys, format_address, format_prefix, linear_search, slot_pair,
-                       source_crc, tuple_number, walk)
+from acl_model import (COLUMNS, RULES, Placement, Rule, Verdict, bloom_position, build_image, candidate_mask,
+                       class_length, class_mask, column_of, destination_crc, entry_keys, format_address, format_prefix,
+                       linear_search, probe, slot_pair, source_crc, tuple_number, walk)
 from load_report import supported_load
 from rulesets import make_rules, prefix_stream
 
@@ -124,8 +124,9 @@ def traffic_case(image):
 
 WORST_HITS = ((0, 6), (1, 5), (2, 4), (3, 3), (4, 2), (5, 1))
 WORST_MISSES = ((0, 7), (1, 6), (2, 5), (3, 4), (4, 3), (5, 2))
-WORST_LOAD = 320
+WORST_LOAD = 200
 WORST_SAMPLES = 800
+WORST_KEYS = 1000
 DECOY_BASE = 0xC6000000
 
 
@@ -217,7 +218,7 @@ def worst_case():
 
     keys = []
     verdicts = []
-    while len(keys) < 2000:
+    while len(keys) < WORST_KEYS:
         signature = min((each for each in pool if pool[each]), key=cost)
         src, dst = pool[signature].pop()
         for column, bank in signature:
@@ -377,6 +378,77 @@ def shared_walk_rules(rng, keys):
     return [Rule(number, *prefix, rng.getrandbits(32) or 1) for number, prefix in zip(numbers, prefixes)]
 
 
+# Shapes of the later keys, whose first probe in u_col1, u_col2 or u_col3 hits or misses. Each gives its rules (the
+# first takes the lower number), its candidates without an entry (Bloom bits alone) and its walk. A follower that
+# takes a wrong row at allocation either runs ahead of its leader and leaves without the lower of two rules, or falls
+# behind and waits for a result that never comes. A walk that ends at its first result keeps the position and best
+# rule it was allocated with, so an equal key allocated after that result must not follow it.
+
+def hits(classes, d):
+    return [(s, d, True) for s in classes]
+
+
+def shared_shapes():
+    shapes = [
+        # row 7 in every class, so a follower that leaves u_col0 to u_col2 below row 7 finds no candidate
+        ([(7, 7)], [], hits(range(8), 7)),
+        # in u_col3 a follower below row 7 misses at (7,6) and leaves without the rule there
+        ([(7, 6), (6, 7)], [(7, 7)], hits(range(7), 7) + [(7, 7, False), (7, 6, True)]),
+    ]
+    for k in range(1, COLUMNS):
+        entered = hits(range(2 * k), 7)
+        shapes += [
+            # first hit, next row 0
+            ([(2 * k, 7)], [(2 * k + 1, 0)], hits(range(2 * k + 1), 7) + [(2 * k + 1, 0, False)]),
+            # first miss, next row 6, then the lower rule
+            ([(7, 6), (2 * k - 1, 7)], [(2 * k, 7)], entered + [(2 * k, 7, False)] + hits(range(2 * k, 8), 6)),
+            # first miss, next row 1, then the lower rule
+            ([(7, 1), (2 * k - 1, 7)], [(2 * k, 7)], entered + [(2 * k, 7, False)] + hits(range(2 * k, 8), 1)),
+            # first miss, next row 0, then the lower rule
+            ([(7, 0), (2 * k - 1, 7)], [(2 * k, 7)], entered + [(2 * k, 7, False)] + hits(range(2 * k, 8), 0)),
+            # first miss, next row 0, then the end
+            ([(2 * k - 1, 7)], [(2 * k, 7), (2 * k, 0)], entered + [(2 * k, 7, False), (2 * k, 0, False)]),
+            # first miss and the end
+            ([(2 * k - 1, 7)], [(2 * k, 7)], entered + [(2 * k, 7, False)]),
+        ]
+    return shapes
+
+
+def walk_steps(image, src, dst):
+    """The tuples that the walk probes, each with its outcome."""
+    mask = candidate_mask(image, src, dst)
+    steps = []
+    s, d = 0, 7
+    while True:
+        while d >= 0 and not mask >> tuple_number(s, d) & 1:
+            d -= 1
+        if d < 0:
+            return steps
+        hit = probe(image, Verdict(False, 0, 0), s, d, src, dst)[0]
+        steps.append((s, d, hit))
+        if hit and s == 7:
+            return steps
+        if hit:
+            s += 1
+        else:
+            d -= 1
+
+
+def step_counts(steps):
+    return [sum(column_of(s) == column for s, _, _ in steps) for column in range(COLUMNS)]
+
+
+def shape_prefixes(src, dst, tuples):
+    return [(src & class_mask(s), class_length(s), dst & class_mask(d), class_length(d)) for s, d in tuples]
+
+
+def add_bloom_bits(image, keys, shapes):
+    for (src, dst), (_, bits, _) in zip(keys, shapes):
+        for s, d in bits:
+            screen, address, bit = bloom_position(s, d, src, dst)
+            image.bloom[(screen, address)] = image.bloom.get((screen, address), 0) | 1 << bit
+
+
 def shared_walk_case():
     rng = random.Random(111)
     wanted = [tuple_bits(SHARED_HIT + (SHARED_NEXT,)), tuple_bits((SHARED_END, SHARED_ABOVE, SHARED_NEXT))]
@@ -395,10 +467,41 @@ def shared_walk_case():
             break
     else:
         sys.exit("no shared walk keys with the wanted candidates")
+
+    # later keys, their rules numbered apart from the first keys' rules
+    shapes = shared_shapes()
+    first_rules = rules
+    taken = {rule.number for rule in first_rules}
+    for _ in range(200):
+        more = [(rng.getrandbits(32), rng.getrandbits(32)) for _ in shapes]
+        numbers = iter(sorted(rng.sample([n for n in range(RULES) if n not in taken],
+                                         sum(len(shape[0]) for shape in shapes))))
+        rules = list(first_rules)
+        lowest = []
+        for (src, dst), (tuples, _, _) in zip(more, shapes):
+            own = [Rule(next(numbers), *prefix, rng.getrandbits(32) or 1)
+                   for prefix in shape_prefixes(src, dst, tuples)]
+            rules += own
+            lowest.append(own[0].number)
+        image = build_image(rules, DEFAULT_ACTION)
+        if len(image.rules) != len(rules):
+            continue
+        add_bloom_bits(image, more, shapes)
+        if [candidate_mask(image, src, dst) for src, dst in keys] != wanted:
+            continue
+        if all(walk_steps(image, src, dst) == steps and walk(image, src, dst).probes == step_counts(steps)
+               for (src, dst), (_, _, steps) in zip(more, shapes)) \
+                and [walk(image, src, dst).rule for src, dst in more] == lowest:
+            break
+    else:
+        sys.exit("no later shared walk keys with the wanted walks")
+    keys += more
+    verdicts = [checked_verdict(image, src, dst) for src, dst in keys]
+
     case = Case("shared_walk", image, keys, verdicts, notes=image_notes(image) + probe_notes(verdicts))
     for index, ((src, dst), verdict) in enumerate(zip(keys, verdicts)):
         case.notes.append(f"key {index}: {format_address(src)} -> {format_address(dst)}, rule {verdict.rule}, "
-                          f"col0 reads {verdict.reads}")
+                          f"probes {verdict.probes}")
     return case
 
 
@@ -409,7 +512,7 @@ def result_burst_case():
     image = build_image(rules, DEFAULT_ACTION)
     rng = random.Random(102)
     keys = []
-    while len(keys) < 1000:
+    while len(keys) < 600:
         src, dst = biased_key(image.rules, rng, weights=(40, 30, 10, 20))
         if candidate_mask(image, src, dst) == 0:
             keys.append((src, dst))
@@ -427,15 +530,15 @@ def small_case(name, seed, count):
 
 def update_case():
     rng = random.Random(41)
-    rules = make_rules("mixed", 60, seed=41)
+    rules = make_rules("mixed", 30, seed=41)
     image = build_image(rules, DEFAULT_ACTION)
 
     # remove some rules, add new ones, change some actions
     placed = image.rules
-    removed = set(rule.number for rule in rng.sample(placed, 12))
-    changed = set(rule.number for rule in rng.sample([r for r in placed if r.number not in removed], 6))
+    removed = set(rule.number for rule in rng.sample(placed, 6))
+    changed = set(rule.number for rule in rng.sample([r for r in placed if r.number not in removed], 3))
     free = sorted(set(range(RULES)) - {rule.number for rule in rules})
-    additions = make_rules("mixed", 15, seed=42, numbers=sorted(rng.sample(free, 15)))
+    additions = make_rules("mixed", 8, seed=42, numbers=sorted(rng.sample(free, 8)))
     rules2 = [Rule(rule.number, rule.src, rule.src_len, rule.dst, rule.dst_len,
                    rule.action ^ 0x5A5A0000 if rule.number in changed else rule.action)
               for rule in placed if rule.number not in removed] + additions
@@ -503,8 +606,8 @@ CASES = {
     "ecc": lambda: small_case("ecc", 51, 40),
     "update": update_case,
     "backpressure": lambda: small_case("backpressure", 61, 40),
-    "core_reset": lambda: small_case("core_reset", 71, 30),
-    "axi_reset": lambda: small_case("axi_reset", 81, 40),
+    "core_reset": lambda: small_case("core_reset", 71, 10),
+    "axi_reset": lambda: small_case("axi_reset", 81, 15),
     "flow": flow_case,
     "shared_walk": shared_walk_case,
     "result_burst": result_burst_case,

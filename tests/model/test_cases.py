@@ -87,9 +87,15 @@ def test_case_files_agree_with_linear_search_and_walk(name):
         assert Rule(0, 0xC0A80100, 24, 0x0A000005, 32, 0x00A1A1A1) in image.rules
     if name == "shared_walk":
         # key 0: (0,5) and (1,5), key 1: (0,3) and (1,6) above it, both (2,7) in u_col1
-        masks = [candidate_mask(image, (key >> 32) & 0xFFFFFFFF, key & 0xFFFFFFFF) for key in keys]
+        masks = [candidate_mask(image, (key >> 32) & 0xFFFFFFFF, key & 0xFFFFFFFF) for key in keys[:2]]
         assert masks == [1 << 5 | 1 << 13 | 1 << 23, 1 << 3 | 1 << 14 | 1 << 23]
-        assert probes == [0x02, 0x01]
+        assert probes[:2] == [0x02, 0x01]
+        # later keys: row 7 throughout, row 7 to 6 in u_col3, then in each of u_col1 to u_col3 a first hit and five
+        # first misses
+        column_keys = [[0x00000202, 0x02020302, 0x02020302, 0x02020302, 0x00000202, 0x00000102],
+                       [0x00020202, 0x02030202, 0x02030202, 0x02030202, 0x00020202, 0x00010202],
+                       [0x02020202, 0x03020202, 0x03020202, 0x03020202, 0x02020202, 0x01020202]]
+        assert probes[2:] == [0x02020202, 0x03020202] + [value for values in column_keys for value in values]
 
 
 def test_cases_size():
