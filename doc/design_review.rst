@@ -230,3 +230,66 @@ run on the design as it then stood, before any change.
        the paths between the two clocks, in both directions and both modes.
      - sign-off timing of the top with the added uncertainty
      - fixed: the routed top missed hold by 15.2 ps at FF with the added uncertainty; rebuilt, it meets it (runs/review-2.rst)
+
+Floorplan review
+----------------
+
+The floorplan was regrouped at the measured partition sizes (the block
+specification's Floorplan and Bounding box sections), and the new plan was
+reviewed in the same way. Three cases came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - F1
+     - With ``u_col1`` west of ``u_col0``, the long hop from ``u_col0``'s
+       output corner to ``u_col1``'s input runs under the hop from the head
+       to ``u_col0``. At x = 95 um that cut carries both hops (2 x 167),
+       the result return (32), the table ports of ``u_col2``, ``u_col3``
+       and possibly ``u_col0`` (160 to 240) and clock and scan wires: 452
+       to 626 wires against 437 tracks on M4 and M6.
+     - high
+     - ``u_col1`` stands directly under ``u_col0``, so no two hops share a
+       cut but at the east corners of ``u_col0`` and ``u_col1``, where one
+       hop leaves westward and the next eastward. The table ports share
+       one write bus and one read bus, each word joining the read bus
+       under its partition's acknowledge, so the cut between the head and
+       ``u_col0`` carries about 300 wires.
+     - global route of the channel (``flow/top/congestion.py``), the cut
+       counts of the specification, sign-off and flat timing of the long
+       hop, and the whole bench, coverage and mutants at the top
+     - fixed: no overflow; the fullest cut 99% of the adjusted tracks at
+       the east corners (runs/floorplan.rst); figures of the top's sign-off
+       in runs/README.rst
+   * - F2
+     - The south row needs 452.6 + 12 + t um for a top slot of width t. At
+       a box of 467 um, t = 2.4 um, which holds neither the top's
+       837 um\ :sup:`2` of cells nor its 136 south pins.
+     - medium
+     - The arrangement of F1 sets the box from the south row, with the top
+       slot as wide as the head above it (73.1 um).
+     - ``scripts/check_floorplan.py``, which reports the slot's width and
+       fill and holds every gap between neighbouring partitions to 12 um
+     - fixed: box 534.4 x 392.0 um, slot 73.1 um wide and 2.9% filled,
+       gaps 11.61 to 11.88 um
+   * - F3
+     - The result return from ``u_col3``'s output corner to the head's
+       result pins is over 400 um and needs registers in the top. With one
+       register stage each way, six words are in flight against four
+       spare entries, and verdicts are lost under a long ``vrd_ready``
+       stall.
+     - high
+     - None needed. The top's result queue is a receiver and a sender of
+       its own, so the return is two hops with registers only at their
+       ends, and each receiver keeps five entries free. The placement puts
+       the queue in the free strip east of ``u_col0``, about halfway along.
+     - ``test=result_burst`` and the bench's queue-overflow assertions, on
+       the new floorplan's netlist in sign-off's gate-level simulation
+     - see runs/README.rst for the top's sign-off run

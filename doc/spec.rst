@@ -442,95 +442,115 @@ Floorplan
 
 The outline is an L. The north-east quarter of the bounding box belongs to
 the neighbouring session-table SRAM array, and no cell, pin, wire or
-channel of the block lies in it. The data flow is a ring, laid out as six
-slots of equal height around one horizontal spine channel. Coordinates are
-in micrometres from the south-west corner of the bounding box.
+channel of the block lies in it. The partitions stand in two rows of equal
+height on either side of one horizontal spine channel. The north row holds
+the head and ``u_col0``, and the south row holds the top's own slot under
+the head, then ``u_col1`` directly under ``u_col0``, then ``u_col2`` and
+``u_col3``. Coordinates are in micrometres from the south-west corner of the
+bounding box, as ``flow/top/floorplan.py`` computes them from the
+partitions' own outlines.
 
 ::
 
-       388 +----------------------------------+
-           |  north strip, 12 um              |
-       376 +---------------+-+---------------++
-           | u_col0 N      | | u_col1 N      ||    session-table array
-           | pins v        | | pins v        ||    (not part of the block)
-       194 +---------------+-+---------------+-----------------------------------+
-           |                   spine channel, 12 um                              |
-       182 +--------------+-+----------------+-+---------------+-+---------------+
-           | u_head       | | top            | | u_col2 FS     | | u_col3 FS     |
-     key > | pins ^       | | region         | | pins ^        | | pins ^        |
-     vrd < |              | |                | |               | |               |
-         0 +--------------+-+----------------+-+---------------+-+---------------+
-         x 0                103.5              216               324
-                       91.5                204               312               420
-                            south edge: AXI, clocks, resets, scan
+       392.0 +-------------------------------------+
+             |  north strip                        |
+       378.0 +------------+-+------------+---------+
+       key > | u_head FS  | | u_col0 N   | free    |       session-table array
+       vrd < | pins v     | | pins v     | strip   |       (not part of the block)
+       196.0 +------------+-+------------+---------+--------------------------------+
+             |                       spine channel, 11.88 um                       |
+       184.1 +------------+-+------------+-+------------+-+------------+
+             | top slot   | | u_col1 FS  | | u_col2 FS  | | u_col3 FS  |
+             |            | | pins ^     | | pins ^     | | pins ^     |
+         0.0 +------------+-+------------+-+------------+-+------------+
+           x 0  6.5    79.6 91.6    230.7 242.4   381.5 393.1    532.2 534.4
+             south edge: AXI4-Lite, clk_axi, resets and scan under the top slot,
+             clk under the gap between u_col1 and u_col2
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 20 20
+   :widths: 24 16 24 24
 
    * - Region
      - Orientation
      - Origin (x, y)
      - Size
    * - ``u_head``
-     - N
-     - 0, 0
-     - 91.5 x 182
-   * - top region
-     -
-     - 103.5, 0
-     - 100.5 x 182
-   * - ``u_col2``
      - FS
-     - 216, 0
-     - 96 x 182
-   * - ``u_col3``
-     - FS
-     - 324, 0
-     - 96 x 182
-   * - spine channel
-     -
-     - 0, 182
-     - 420 x 12
+     - 6.480, 196.044
+     - 73.494 x 181.980
    * - ``u_col0``
      - N
-     - 0, 194
-     - 96 x 182
-   * - ``u_col1``
-     - N
-     - 108, 194
-     - 96 x 182
-   * - north strip
+     - 91.584, 196.020
+     - 139.104 x 181.980
+   * - top slot
      -
-     - 0, 376
-     - 210 x 12
+     - 6.480, 2.160
+     - 73.104 x 181.980
+   * - ``u_col1``
+     - FS
+     - 91.584, 2.160
+     - 139.104 x 181.980
+   * - ``u_col2``
+     - FS
+     - 242.352, 2.160
+     - 139.104 x 181.980
+   * - ``u_col3``
+     - FS
+     - 393.120, 2.160
+     - 139.104 x 181.980
+   * - spine channel
+     -
+     - 0, 184.140
+     - 534.384 x 11.880
    * - notch (outside)
      -
-     - 210, 194
-     - 210 x 194
+     - 267.192, 196.020
+     - 267.192 x 196.020
 
 Every pin of ``acl_column`` is on its spine edge, because each of its other
 edges lies on the block outline in some copy. In the column's own
 coordinates this is the south edge, with the spine input near the west
 corner, the spine output near the east corner and the table port, clock,
-reset and scan pins between them. ``u_col0`` and ``u_col1`` stand upright
-with their pins facing the channel from the north. ``u_col2`` and
-``u_col3`` are mirrored top to bottom (FS), which keeps the input at the
-west corner and turns the pins to face the channel from the south. Every
-spine hop thus crosses the channel or runs a few micrometres along it. The
-hop from ``u_col1`` to ``u_col2`` turns the notch's inner corner, and the
-result word from ``u_col3`` runs back along the channel to the top region,
-whose registers pass it on to ``u_head``. The partitions are separated by
-12 um channels, and a 6 um strip of the top lies between ``u_col1`` and the
-notch.
+reset and scan pins between them. ``u_col0`` stands upright with its pins
+facing the channel from the north. ``u_col1`` to ``u_col3`` are mirrored top
+to bottom (FS), which keeps the input at the west corner and turns the pins
+to face the channel from the south. The head is mirrored top to bottom as
+well, so that its spine, result and table pins face the channel and its key
+and verdict pins stay on the block's west edge. Its origin lies 0.024 um
+above the channel, which keeps its mirrored M4 pins on the top's tracks.
+
+Every spine hop crosses the channel or runs beside one partition. The head
+feeds ``u_col0`` across their common gap. The hop from ``u_col0`` to
+``u_col1`` runs west along the channel for the width of one column, from the
+output corner of ``u_col0`` to the input corner of ``u_col1`` below it, about
+140 um. The hops from ``u_col1`` to ``u_col2`` and from ``u_col2`` to
+``u_col3`` cross the channel at their gaps. The result word from ``u_col3``
+returns west along the channel to the top's result queue and from there to
+the head's result input. The top's table master drives one write bus along
+the channel to all five partitions, and their read words join one read bus,
+each under its partition's acknowledge, so the table ports take about 80
+wires at any cut instead of 80 per partition.
+
+The neighbouring partitions are separated by gaps of at most 12 um: 11.61 um
+between the head and ``u_col0`` (whose origin steps in whole sites and M5
+tracks), 11.88 um of channel between ``u_col0`` and ``u_col1``, and 11.66 um
+between the columns of the south row. The box is as wide as the south row.
+The north row ends at x = 230.7 um, west of the quarter line at x =
+267.2 um, which leaves a strip of 36.5 um of top rows east of ``u_col0``.
+The placement puts the result queue there, halfway along the result
+return.
 
 The head's key and verdict pins are on its west edge, which lies on the
 block's west edge beside the block's key and verdict pins. Its spine
-output, result input, table port, clock, reset and scan pins are on its
-north edge, the spine output at the west end opposite ``u_col0``'s input and
-the result input at the east end near the top region. The block's AXI4-Lite,
-clock, reset and scan pins are on the south edge under the top region. No
-pin is placed on the notch edges.
+output, result input, table port, clock, reset and scan pins face the
+channel. The block's AXI4-Lite, ``clk_axi``, reset and scan pins are on the
+south edge under the top slot. ``clk`` enters on the south edge under the gap
+between ``u_col1`` and ``u_col2``, so that its tree reaches the head and
+``u_col3`` over about equal distances. From under the top slot its trunk ran
+about 600 um to ``u_col3``, and the core registers, which are levelled with
+the partitions' own, waited some 570 ps for the clock at SS. No pin is
+placed on the notch edges.
 
 In each column the four 256x128 SRAMs stand in two stacks of two (168 um
 high) at the west and east edges. The west stack is mirrored so that the
@@ -541,8 +561,11 @@ east edge and the Bloom screens in two stacks to their west, each stack
 with a routing gap in front of its pins. The CRC and mask logic sits near
 the key pins and the verdict stage near the verdict pins.
 
-The top region is about the size of a column slot. It holds the top's own
-logic, the result return, decap and spare area for later ECOs.
+The top slot is as wide as the head above it, since ``u_col1`` must stand
+under ``u_col0``. It holds the AXI4-Lite slave, the table master and the
+reset synchronizers, and its spare area takes decap and the
+cells of later ECOs. ``scripts/check_floorplan.py`` reports its width and
+how much of it the top's cells fill.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -646,30 +669,25 @@ column's SRAM stacks (168 um), and the head at the same height is
 Bounding box
 ~~~~~~~~~~~~
 
-The south row holds four slots and three 12 um channels, 91.5 + 100.5 +
-2 x 96 + 3 x 12 = 420 um. The north row holds ``u_col0`` and ``u_col1``
-with one channel, 2 x 96 + 12 = 204 um, which fits in the west half of
-210 um.
+The plan's first box was sized from the planned counts: six slots of about
+96 x 182 um, a north row of ``u_col0`` and ``u_col1``, and 420 x 388 um.
+The first layout measured the column at 139.2 x 182.0 um (54% of its
+floorplan cells) and the head at 73.5 x 182.0 um (52%), and the same six
+slots then made a box of 598.4 x 392.0 um whose top region held 2% of its
+area in cells. The rows are therefore regrouped.
 
-With equal rows the spine channel lies on top of the south row, from
-y = 182 to 194 um. Without a north strip the box would be 2 x 182 + 12 =
-376 um high, and its quarter line at y = 188 um would cut through the
-channel, putting 6 um of the channel east of x = 210 um inside the
-session-table array's quarter (finding R6). The channel must lie wholly in
-the south half, so the south half is 182 + 12 = 194 um high and a strip of
-channel width (12 um) along the north edge completes the north half to
-182 + 12 = 194 um. The box is 420 x 388 um, the notch starts at the
-channel's top edge (y = 194 um) and east of ``u_col1`` (x = 210 um), and the
-L covers 420 x 388 - 210 x 194 = 122,220 um\ :sup:`2`.
-
-The first layout follows the same rules with the measured areas. The column
-at 20 contexts needs 133.6 x 182.0 um at 54% (its cells cover 8,445
-um\ :sup:`2` after repair, against 3,840 planned), and the head 73.5 x
-182.0 um at 52%. With 12 um channels the north row is 2 x 133.6 + 12 +
-the margins, so the quarter line moves to x = 288 um, and the box is 576 x
-392 um (the north strip is 12 um of rows plus the 2.16 um core margin).
-The top region fills the rest of the south row. ``scripts/check_floorplan.py``
-holds the layout to these rules.
+The south row sets the width: the west strip (6.48 um), the top slot as
+wide as the head (73.1 um), three columns and three gaps, and the core
+margin, 534.4 um in all. The north row, the strip, the head, a gap and
+``u_col0``, ends at 230.7 um, inside the west half of 267.2 um. With rows of
+the same height the spine channel lies on top of the south row, from y =
+184.1 to 196.0 um. The channel must lie wholly in the south half (finding
+R6), so the south half is 196.0 um high, and a north strip of 14.0 um above
+the north row completes the north half. The box is 534.384 x 392.040 um
+(209,500 um\ :sup:`2`, against the specification's limit of
+215,000 um\ :sup:`2`), and the notch starts at the channel's top edge and
+at x = 267.2 um. ``scripts/check_floorplan.py`` holds the layout to these
+rules.
 
 Pins
 ~~~~
@@ -683,19 +701,23 @@ Pins
      - Ports
      - Pins
    * - ``ormara_acl``
-     - west, y 0 to 182
+     - west, y 196 to 378
      - ``key_*``, ``vrd_*``
      - 148
    * - ``ormara_acl``
-     - south, under the top region
-     - ``axi_*`` (114), clocks and resets (4), scan (18)
-     - 136
+     - south, under the top slot
+     - ``axi_*`` (114), ``clk_axi`` and resets (3), scan (18)
+     - 135
+   * - ``ormara_acl``
+     - south, under the gap between ``u_col1`` and ``u_col2``
+     - ``clk``
+     - 1
    * - ``acl_head``
      - west
      - ``key_*``, ``vrd_*``
      - 148
    * - ``acl_head``
-     - north
+     - north in its own frame, facing the channel once mirrored
      - ``sp_out_*`` (166), ``res_in_*`` (31), ``tp_*`` (80), clock and
        reset (2), scan (18)
      - 297
@@ -705,27 +727,70 @@ Pins
        reset (2), scan (18)
      - 432
 
-At two tracks per pin (0.096 um on M5 or M4), the column's 432 pins take
-41.5 um of its 96 um edge, the head's north edge 28.5 of 91.5 um, and the
-west edge 14.2 of 182 um.
+At four tracks per pin (0.192 um on M5, 0.192 um on M4), the column's 432
+pins take 83 um of its 139.2 um edge, the head's channel edge 57 of 73.5 um,
+the west edge 28 of 182 um, and the top's 135 pins under the top slot 26 um of the
+73.1 um under the top slot.
 
 Spine channel
 ~~~~~~~~~~~~~
 
 The technology LEF gives these pitches: M4 0.048 um (horizontal), M5
 0.048 um (vertical), M6 0.064 um (horizontal) and M7 0.064 um (vertical).
-In the 12 um channel, east-west wiring has 12 / 0.048 = 250 tracks on M4
-and 12 / 0.064 = 187 tracks on M6, 437 in all. M5 and M7 carry the wires
-that cross the channel and drop onto the pins, with 20.8 and 15.6 tracks
-per micrometre of channel length.
+In the 11.88 um channel, east-west wiring has 247 tracks on M4 and 185 on
+M6, 432 in all. M5 and M7 carry the wires that cross the channel and drop
+onto the pins. The top's own rows in the channel also give M2, whose 330
+tracks the repeaters and their short links use.
 
-The busiest cut lies over the west end of ``u_col2``, where the spine hop
-from ``u_col1`` spreads onto ``u_col2``'s inputs. It carries that hop (164
-data bits, valid and ready, 166 wires), the result word returning from
-``u_col3`` (29 bits, valid and ready, 31 wires), the table ports of
-``u_col2`` and ``u_col3`` (80 wires each) and about 20 wires of clock, reset
-and scan, 377 wires against 437 tracks, or 86%. The margin is small, so the
-global route of the channel over ``u_col2`` is checked in the layout runs.
+Each spine hop carries 166 wires (164 data bits, valid and ready). The
+result word carries 31 (29 bits, valid and ready) on each of its two hops.
+The table port's write bus carries 46 (write enable, 13 address and 32 data
+bits) to every partition, and the read bus 32 back, with a request and an
+acknowledge for each partition. Clock, reset, scan enable, test mode and
+the eight scan links of each hop add about 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 14 16
+
+   * - Cut
+     - Wires that cross it
+     - Wires
+     - Global route
+   * - x = 86, between ``u_head`` and ``u_col0``
+     - head to ``u_col0`` (166), result to the head (31), table buses with
+       four requests and acknowledges (86), clock, reset and scan (20)
+     - 303
+     - 278 nets, 49%
+   * - x = 155, over ``u_col0`` and ``u_col1``
+     - ``u_col0`` to ``u_col1`` (166), result (31), table buses to
+       ``u_col2`` and ``u_col3`` (82), clock, reset and scan (20)
+     - 299
+     - 397 nets, 69%
+   * - x = 225, east corners of ``u_col0`` and ``u_col1``
+     - the outputs of ``u_col0`` and ``u_col1`` side by side (up to 332),
+       result (31), table buses (82), clock, reset and scan (20)
+     - up to 465
+     - 423 nets, 74%
+   * - x = 237, between ``u_col1`` and ``u_col2``
+     - ``u_col1`` to ``u_col2`` (166), result (31), table buses (82),
+       clock, reset and scan (20)
+     - 299
+     - 231 nets, 40%
+   * - x = 388, between ``u_col2`` and ``u_col3``
+     - ``u_col2`` to ``u_col3`` (166), result (31), table buses to
+       ``u_col3`` (80), clock, reset and scan (20)
+     - 297
+     - 229 nets, 42%
+
+The global route (``flow/top/congestion.py``, which counts the router's
+guides at every 5.7 um of the channel on M2, M4 and M6 at an adjustment of
+0.25) counts repeater links and the top's short nets as well, so its nets
+exceed the wires at the middle cuts. The fullest cut lies at the east
+corners of ``u_col0`` and ``u_col1``, where the hop from ``u_col0`` leaves
+westward while the hop from ``u_col1`` leaves eastward along the same pin
+span. No two hops share a cut anywhere else, and the global route has no
+overflow (runs/floorplan.rst).
 
 Walk-step budget
 ~~~~~~~~~~~~~~~~
@@ -800,11 +865,15 @@ one register-to-register cycle.
 
 The spine, result and table ports of both partitions have 550 ps of input
 and output delay. Each side thus keeps 840 - 550 = 290 ps,
-and the channel wire gets 840 - 2 x 290 - 25 = 235 ps. The spine hops are
-at most about 30 um long and need no repeater. Where a top register is one
-end of a hop (the result queue and the table master), the top has
-840 - 290 - 25 = 525 ps for up to about 220 um of wire. The synchronized
-reset reaches each partition's ``rst_n`` with the same 550 ps input delay.
+and the channel wire gets 840 - 2 x 290 - 25 = 235 ps. Three spine hops
+cross a gap and run some tens of micrometres. The hop from ``u_col0`` to
+``u_col1`` runs about 140 um along the channel, which two or three
+repeaters on M4 or M6 cover in well under 235 ps. Where a top register is
+one end of a hop (the result queue and the table master), the top has
+840 - 290 - 25 = 525 ps for its wire: up to about 290 um from ``u_col3`` to
+the result queue, and about 450 um from the table master to ``u_col3`` and
+back on the read bus. The synchronized reset reaches each partition's
+``rst_n`` with the same 550 ps input delay.
 
 IR split
 ~~~~~~~~

@@ -72,3 +72,71 @@ not written yet. The other four are 17 (a column's local reset taken from the pi
 head's result-input ready, as before), 96 (a term that drops the hint of an uncorrectable word, which the bank
 pipe already drops, as top 95 before) and 102 (the head's reset held released, which a run from a zero start
 cannot show).
+
+Shared walks in every column
+----------------------------
+
+``signoff run signoff/LEVEL.toml --only design,bench,coverage,mutants`` for the top and the column, on the RTL of
+commit ``f373034``, with the testbench before and after commit ``2f80d69``.
+
+The shared-walk phase of ``test=flow`` streams 22 keys. Keys 0 and 1 take their first result in ``u_col0`` as
+before. The others reach ``u_col1`` to ``u_col3`` on markers of row 7 and take there a first hit or a first miss,
+with the next row 7, 6, 1 or 0, and each has two rules. A follower that loads a wrong row at allocation then either
+leaves without the lower rule or waits for a result that never comes. Random idle cycles between the keys spread
+leaders and followers over the contexts, and a last part streams four keys at a time, so that walks that end at
+their first result are left in high contexts. With the checks inside the design bound (``tb/run.sh``), every column
+that a key probes must have a follower answered in the cycle after its allocation; with one key per phase every key
+failed that check.
+
+==========  ==========  ===============  ================  ================
+Level       Lines       Branches         Mutants           Control
+==========  ==========  ===============  ================  ================
+acl_column  100% (599)  98.5% (200/203)  30/30, as before  20/20, as before
+ormara_acl  100% (938)  98.8% (334/338)  28/30 (was 27)    18/20 (was 16)
+==========  ==========  ===============  ================  ================
+
+The new phase catches top mutants 30 (the loaded hit row in ``u_col3``: key 3 ends with rule 31 instead of 25), 90
+(the loaded miss row in ``u_col1``: key 6 ends with rule 445 instead of 385) and 108 (an answered walk in ``u_col1``
+left open: a later key 9 follows it and ends with another walk's rule). Every mutant caught before is still caught.
+Mutant 30 fails on one verdict only, so a change to the random sequence of ``test=flow`` can lose it.
+
+These survivors remain in the top:
+
+- 17 and 102: the ``test_mode`` arm of the local reset in the column and in the head. Functional runs hold
+  ``test_mode`` at 0.
+- 24: the head's result-input ready falls one word early. It costs throughput only under back-pressure, and no run
+  measures that closely.
+- 96: a term that drops the hint of an uncorrectable word, which the bank pipe already drops; the proof did not
+  settle it within its time limit.
+
+The odd-class arm of ``alloc_column_here`` (``rtl/acl_column_contexts.sv``) is uncovered for the same reason as the
+excluded entry arm, and is not excluded.
+
+The runs load fewer entries where their checks allow it: ``worst`` streams 1,000 keys ten times over 449 entries,
+``update`` starts from 30 rules, ``core_reset`` and ``axi_reset`` use 10 and 15 rules, and ``result_burst`` streams
+600 keys three times. Every figure and goal is unchanged within 0.1 Mpps. Cuts of ``ecc`` (15 rules) and
+``backpressure`` (10 rules) were undone, because they lost column mutants 2 and 91 and top mutant 3, whose detection
+depends on the words and contexts that a random table happens to use.
+
+============  =============  ============  =========  =========
+Run           Cycles before  Cycles after  s before   s after
+============  =============  ============  =========  =========
+workload      74,809         74,809        8.6        8.1
+worst         86,455         50,111        10.2       5.4
+traffic       73,489         73,489        8.9        7.1
+load          50,653         50,653        5.1        6.3
+update        62,173         30,461        9.4        4.0
+ecc           40,693         40,693        4.5        4.3
+backpressure  42,257         42,257        4.6        4.5
+core_reset    36,229         17,923        4.2        2.1
+axi_reset     26,962         13,770        3.1        1.3
+starve        5,797          5,797         0.7        0.5
+flow          17,243         36,881        2.1        3.8
+result_burst  19,593         14,773        2.3        1.2
+total         536,353        451,617       63.6       48.6
+============  =============  ============  =========  =========
+
+The seconds are the sign-off's simulator time in the top's runs, with the machine loaded. The runs remain over the
+40 s planned, because ``workload``, ``traffic`` and ``load`` load full tables for their purpose: 21.5 s of the total,
+93 to 95% of each in table loading. ``workload`` is the power run, ``traffic`` reads 1,109 of its 1,174 entries, and
+``load`` is the capacity test.
