@@ -602,32 +602,40 @@ Cell counts
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 20
+   :widths: 28 26 22 24
 
    * - Level
      - Planned cells
-     - First synthesis
+     - Synthesized
+     - Placed, after layout
    * - ``acl_column``, each of four
      - 24,000 at 16 contexts, corrected to 38,400 at 20
-     - 29,503 at 16, 23,730 at 11, 34,212 at 20, 38,354 at 20 with shared
-       walks
+     - 37,944 at 20 with shared walks (29,503 at 16, 23,730 at 11)
+     - 52,630
    * - ``acl_head``
      - 19,000, corrected to 4,500
-     - 4,420
+     - 4,417
+     - 7,513
    * - ``ormara_acl``, own logic
      - 10,000, corrected to 2,400
-     - 2,340
+     - 2,346
+     - 7,285
    * - block, four columns
      - 125,000, corrected to 160,000
-     - 160,187 at 20 contexts with shared walks
+     - 158,539
+     - 225,318 (230,257 in the B-stepping)
 
 The head is far below its estimate because its hash logic forms only the
 partial CRC bits that the Bloom screens use (eight bits of each source
 partial CRC and two of each destination one), and the top's own logic holds
 only the AXI4-Lite slave, the table master and the result return. Both
-planned sizes are corrected to the first synthesis. The counts are
-synthesized cells before scan, clock tree and repair buffers (register
-keeping on, RVT and LVT at the slow corner).
+planned sizes are corrected to the first synthesis. Synthesized counts are
+cells before scan, clock tree and repair buffers (register keeping on, RVT
+and LVT at the slow corner). Placed counts are the routed standard cells
+without taps, fill and decap, from the layout of commit ``98bae4d``: layout
+adds repair buffers, hold buffers and the clock tree, 39% in the column
+(runs/cells.rst). The top's placed cells are mostly the repeaters of its
+channel hops.
 
 Partition areas
 ~~~~~~~~~~~~~~~

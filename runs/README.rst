@@ -201,3 +201,53 @@ beside this file give cause, fix and figures of the runs that decided something.
      - 0
      - 0
      - 837
+   * - top regrouped, clock under the top slot
+     - uncommitted, on f373034
+     - ormara_acl
+     - sign-off slack and electrical, FAIL
+     - -9.3
+     - -9.3
+     - -8.9
+     - 0
+     - n/a
+     - 882
+   * - top regrouped
+     - 98bae4d
+     - ormara_acl
+     - sign-off slack and electrical, PASS
+     - +15.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 914
+   * - flat-timing
+     - 98bae4d
+     - block
+     - flat timing
+     - +5.2
+     - 0
+     - +11.6
+     - n/a
+     - n/a
+     - n/a
+   * - column sign-off
+     - 98bae4d
+     - acl_column
+     - sign-off, PASS (testbench before 2f80d69)
+     - +35.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 9,247
+   * - head sign-off
+     - 98bae4d
+     - acl_head
+     - sign-off, PASS (testbench before 2f80d69)
+     - +48.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 1,170
