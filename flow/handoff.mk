@@ -12,6 +12,20 @@ handoff_lib = $(if $(filter $(TOP),$(2)),$(1)/$(2)/views/$(2)_$(3).lib,$(1)/$(TO
 handoff_sdc_a = constraints/$(1).$(2).sdc
 handoff_sdc_b = constraints/$(1).$(2).sdc constraints/b_stepping.sdc $(wildcard constraints/$(1).$(2).b_stepping.sdc)
 
+# The constraint files count the port budgets from the mean clock arrival at the level's registers, which the
+# sign-off command's own procedures measure, so a timer without that command cannot read them. Each level and
+# stepping is therefore opened in the router as its final stage opens it, and every mode is read there and written
+# back with the budgets against a register's clock pin. The session fails when a written file still calls those
+# procedures, lacks a clock or port delay, or times the level at the slow corner differently from the files.
+# $(1) stepping, $(2) level
+define handoff_constraints
+BUILD_ROOT=$(HANDOFF_TREE_$(1)) OPEN=$(if $(filter $(TOP),$(2)),flow/top/open.tcl,flow/open.tcl) FROM=final \
+  CORNERS="$(CORNERS_final)" HANDOFF_DIR=$(HANDOFF)/$(1)/$(2) SDC_func="$(call handoff_sdc_$(1),$(2),func)" \
+  SDC_shift="$(call handoff_sdc_$(1),$(2),shift)" \
+  $(call layout,$(2),flow/handoff_sdc.tcl,$(HANDOFF_TREE_$(1))/$(2)/handoff_sdc.log) && \
+grep '^sdc ' $(HANDOFF_TREE_$(1))/$(2)/handoff_sdc.log | sed 's/^/$(1): /'
+endef
+
 # $(1) stepping, $(2) level
 define handoff_views
 mkdir -p $(HANDOFF)/$(1)/$(2) && \
@@ -20,8 +34,7 @@ cp $(HANDOFF_TREE_$(1))/$(2)/views/$(2).lef $(HANDOFF_TREE_$(1))/$(2)/views/$(2)
 $(foreach corner,$(VIEW_CORNERS),cp $(call handoff_lib,$(HANDOFF_TREE_$(1)),$(2),$(corner)) \
   $(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib &&) \
 $(foreach corner,$(SPEF_CORNERS),cp $(HANDOFF_TREE_$(1))/$(2)/views/$(2)_$(corner).spef $(HANDOFF)/$(1)/$(2)/ &&) \
-$(foreach mode,func shift,awk 'FNR == 1 {print "# " FILENAME} {print}' $(call handoff_sdc_$(1),$(2),$(mode)) \
-  > $(HANDOFF)/$(1)/$(2)/$(2).$(mode).sdc &&)
+$(call handoff_constraints,$(1),$(2)) &&
 endef
 
 .PHONY: handoff
