@@ -71,3 +71,40 @@ under its 100 ps limit. The B-stepping keeps the clock tree frozen, and the ECO 
 miss stands in ``signoff/pending``. Rerouting that one wire on a wider rule keeps the tree's cells and places and
 is the next step. The bench's thirteenth run has since been folded into ``test=flow``; the top's B run was not
 repeated.
+
+Regrouped floorplan
+-------------------
+
+``make b-final`` on the A-stepping of the release commit ``dcac9bd``, from a clean checkout (``make signoff``). The
+trunk that failed above no longer exists: the trees' cells now stand at most 60 um (partitions) and 80 um (top)
+apart, and the frozen tree carries no clock pin over 62 ps at SS (runs/clock-transition.rst). Hold at FF is the
+ECO's report on the B-stepping's constraints; setup is the final stage's report at SS, since the partitions' ECO
+report reads the false paths through the test-mode mux described above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 20 24
+
+   * - Level
+     - Hold at FF before (ps)
+     - Hold at FF after (ps)
+     - Setup at SS after (ps)
+     - Cells added, moved, resized
+   * - ``acl_column``
+     - +6.6
+     - +9.4
+     - +32.1
+     - 1,181, 0, 168 (2.24% of 52,630)
+   * - ``acl_head``
+     - +8.9
+     - +11.2
+     - +37.2
+     - 132, 0, 47 (1.76% of 7,513)
+   * - ``ormara_acl``
+     - +8.2
+     - +8.2
+     - +18.4
+     - 83, 0, 86 (1.14% of 7,285)
+
+The top's transition repair to 67.5 ps (10% under the 75 ps limit) took its setup from +20.1 ps to +4.6 ps at the
+ECO's own report, on the flow's estimate of the new wires. The sign-off runs of all three levels are in runs/README.rst.
