@@ -582,8 +582,8 @@ Power grid
 Each partition has its own grid, with rails on the cell rows and straps on
 M5 and M6. The M6 straps are the partition's supply pins, and the top's M7
 straps meet them. The SRAM supply pins are on M4 and are reached from the
-straps above them. The top's grid covers the channels and the top region on
-the same layers and feeds the block from its M7 straps.
+straps above them. The top's grid covers the channels, strips and its own
+slot on the same layers and feeds the block from its M7 straps.
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add: 1.0% inside each partition and 2.0% in the top.
@@ -672,7 +672,8 @@ about 11 sites of the 0.054 x 0.270 um ASAP7 site. The macros are
 The column's 17,515 um\ :sup:`2` give a slot of about 96 x 182 um
 (17,472 um\ :sup:`2`, 54.1%). Its height leaves 7 um at each end of the
 column's SRAM stacks (168 um), and the head at the same height is
-16,650 / 182 = 91.5 um wide. The top region takes the rest of its row.
+16,650 / 182 = 91.5 um wide. These planned sizes set the first floorplan;
+the layout's measured sizes set the present one (Bounding box).
 
 Bounding box
 ~~~~~~~~~~~~
