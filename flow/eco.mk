@@ -4,6 +4,9 @@
 # the A-stepping's tree, which the sub-makes of the B-stepping are given, since their own BUILD is the B tree
 ECO_BASE ?= $(BUILD)
 ECO_BUILD := $(ECO_BASE)/b
+# the extraction that the top's start takes, defined with the clock transition check
+include tools/timing.mk
+
 ECO_INPUTS := flow/eco_repair.tcl flow/route_and_fill.tcl flow/eco.py constraints/b_stepping.sdc $(LAYOUT_COMMON)
 ECO_TOP_INPUTS := $(TOP_TIMING) $(BUILD)/$(TOP)/partitions.stamp constraints/$(TOP).func.b_stepping.sdc \
   constraints/$(TOP).shift.b_stepping.sdc flow/top/open.tcl flow/top/partitions.tcl tools/top_hooks.tcl
@@ -18,13 +21,14 @@ $(addprefix b-final-,$(LEVELS)): b-final-%: final-%
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) STEPPING=b final-$*
 
 ifeq ($(STEPPING),b)
-# $(1) level, $(2) script, $(3) its other inputs; the start is a copy of the A-stepping's final database, wires and
-# chain listing, and of its plan with the ECO's settings added
+# $(1) level, $(2) script, $(3) its other inputs, $(4) the command that writes the start's wires as extracted; the
+# start is a copy of the A-stepping's final database, wires and chain listing, and of its plan with the ECO's settings
+# added
 define eco_stage
 $(BUILD)/$(1)/eco.stamp: $(ECO_BASE)/$(1)/final.stamp $(2) $(3) flow/$(1).toml $(ECO_INPUTS) FORCE
 	@$(STAMP) check $$@ $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/eco.def -- $$(filter-out FORCE,$$^) || { \
 	  start=$$$$(date +%s) && echo "eco $(1)" && mkdir -p $(BUILD)/$(1) && \
-	  cp $(ECO_BASE)/$(1)/final.odb $(BUILD)/$(1)/base.odb && cp $(ECO_BASE)/$(1)/final.spef $(BUILD)/$(1)/base.spef && \
+	  cp $(ECO_BASE)/$(1)/final.odb $(BUILD)/$(1)/base.odb && $(4) && \
 	  cp $(ECO_BASE)/$(1)/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt && \
 	  PYTHONPATH=flow python3 flow/eco.py $(1) $(ECO_BASE) && \
 	  STAGE=eco FROM=base CORNERS="slow fast" $(call layout,$(1),$(2),$(BUILD)/$(1)/eco.log) && \
@@ -35,8 +39,13 @@ $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/eco.stamp ;
 eco-$(1): $(BUILD)/$(1)/eco.stamp
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call eco_stage,$(level),flow/eco.tcl,$(call TIMING_INPUTS,$(level)))))
-$(eval $(call eco_stage,$(TOP),flow/top/eco.tcl,$(ECO_TOP_INPUTS)))
+$(foreach level,$(PARTITIONS),$(eval $(call eco_stage,$(level),flow/eco.tcl,$(call TIMING_INPUTS,$(level)), \
+  cp $(ECO_BASE)/$(level)/final.spef $(BUILD)/$(level)/base.spef)))
+# The top's long channel wires read slower on sign-off's extraction, which puts a straight run's capacitance at its
+# far end, than on the flow's: repaired to 10% under the 75 ps limit on the flow's, the scan link from u_head to
+# u_col0 read 77.4 ps at sign-off. The top's ECO therefore starts from wires extracted as sign-off extracts them.
+$(eval $(call eco_stage,$(TOP),flow/top/eco.tcl,$(ECO_TOP_INPUTS) scripts/clock_parasitics.tcl, \
+  $(call clock_parasitics,$(ECO_BASE),$(TOP),$(PARTITIONS),$(BUILD)/$(TOP)/base.spef,$(BUILD)/$(TOP)/base.extraction.log)))
 endif
 
 # the ECO's share of changed cells at every level, then the targets that sign-off does not measure, with the hold
