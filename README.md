@@ -10,17 +10,13 @@ while no key needs more than four probes in a column.
 
 ![routed top level](runs/ormara_acl.png)
 
-**The block is not signed off.** In the A-stepping every level passes a whole run of the sign-off command (SIGNOFF
-PASS for `acl_head`, `acl_column` and `ormara_acl`), and in the B-stepping both partitions do; the top's B-stepping
-misses the 75 ps transition limit on one clock-tree buffer input by 0.5 ps and is open. The project's own checks
-pass but one: the block holds 242,520 placed cells (247,210 in the B-stepping) against the specification's "about
-125,000" (`signoff/pending`). The figures below come from the runs named in runs/README.rst: the partitions' at
-commit `808bce0`, the top's at `9319aad` and the B-stepping's at `0e91d6e`, whose layouts the later commits leave
-unchanged. `doc/spec.rst` is the specification, `doc/interface.rst` the interface and `doc/design_review.rst` the
-review table.
-
-RTL freeze: commit `069f48c`, reopened for the second review's cases in `c75f083` (shared walks, reset
-retiming, runs/review-2.rst).
+**The block is not signed off yet.** The release run (`make signoff RECORD=1` from a clean checkout of commit
+`dcac9bd`, started 15:15) passed sign-off for both partitions in both steppings (`acl_column`, `acl_head`,
+`acl_column_b`, `acl_head_b`: SIGNOFF PASS). `ormara_acl_b` failed `electrical` by 2.4 ps (77.4 ps at
+`u_col0/scan_in[3]` against the B-stepping's 75 ps); commit `6e7234a` fixes the top's ECO and its whole run is in
+progress, as is the release run's `ormara_acl`. The project's own checks miss the block's cell count (225,318 placed
+against about 125,000) and the clock transition of two leaf nets (60.8 and 61.8 ps against 60 ps), both in
+`signoff/pending`. The table below still shows the figures of the previous floorplan where no new run has finished.
 
 ## Targets
 
