@@ -22,6 +22,7 @@ for run in $$runs; do wait $$run || status=1; done; \
 for config in $(1); do tail -n 1 $(BUILD)/signoff/$$config.log; done
 endef
 
+# the own checks go on after one of them fails (-k), since the block's cell count fails while it is pending
 signoff:
 	$(MAKE) --no-print-directory final-acl_column final-acl_head
 	$(MAKE) --no-print-directory final-ormara_acl views-ormara_acl
@@ -30,7 +31,7 @@ signoff:
 	$(call signoff_group,$(SIGNOFF_PARTITION_CONFIGS)); \
 	$(call signoff_group,$(SIGNOFF_TOP_CONFIGS)); \
 	python3 scripts/check_floorplan.py $(LEVELS) || status=1; \
-	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory -k targets || status=1; \
 	$(MAKE) --no-print-directory b-targets || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
