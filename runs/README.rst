@@ -251,3 +251,83 @@ beside this file give cause, fix and figures of the runs that decided something.
      - 0
      - 0
      - 1,170
+   * - release sign-off (record)
+     - dcac9bd
+     - acl_column
+     - sign-off, PASS
+     - +35.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 9,247
+   * - release sign-off (record)
+     - dcac9bd
+     - acl_head
+     - sign-off, PASS
+     - +48.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 1,170
+   * - release sign-off, B-stepping (record)
+     - dcac9bd
+     - acl_column
+     - sign-off, PASS
+     - +37.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 9,337
+   * - release sign-off, B-stepping (record)
+     - dcac9bd
+     - acl_head
+     - sign-off, PASS
+     - +47.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,180
+   * - release sign-off, B-stepping
+     - dcac9bd
+     - ormara_acl
+     - sign-off, FAIL electrical, stopped in DRC
+     - met
+     - 0
+     - met
+     - 0
+     - n/a
+     - 916
+   * - release flat-timing
+     - dcac9bd
+     - block
+     - flat timing, both steppings
+     - +5.2 (B +5.0)
+     - 0
+     - +11.6 (B +8.1)
+     - n/a
+     - n/a
+     - n/a
+   * - release sign-off (record)
+     - dcac9bd
+     - ormara_acl
+     - sign-off, PASS
+     - +15.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 914
+   * - top B-stepping, ECO on sign-off's extraction (record)
+     - 6e7234a
+     - ormara_acl
+     - sign-off, PASS
+     - +15.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 916

@@ -5,72 +5,80 @@ port group. It matches the IPv4 source and destination of every key against up t
 rectangle search over 64 tuples, with CRC-32 hashed two-slot tables, markers that carry a precomputed best rule, and
 Bloom screens in front of the tables, and returns the 32-bit action of the lowest-numbered matching rule. It is built
 in ASAP7 at 1.190 GHz as a top level (`ormara_acl`), a head partition (`acl_head`) and four copies of a column
-partition (`acl_column`), with 28 SRAM macros, on an L-shaped outline. It takes one key every two cycles (595 Mpps)
-while no key needs more than four probes in a column.
+partition (`acl_column`), with 28 SRAM macros, on an L-shaped outline of 534.4 x 392.0 um. It takes one key every
+two cycles (595 Mpps) while no key needs more than four probes in a column.
 
 ![routed top level](runs/ormara_acl.png)
 
-**The block is not signed off yet.** The release run (`make signoff RECORD=1` from a clean checkout of commit
-`dcac9bd`, started 15:15) passed sign-off for both partitions in both steppings (`acl_column`, `acl_head`,
-`acl_column_b`, `acl_head_b`: SIGNOFF PASS). `ormara_acl_b` failed `electrical` by 2.4 ps (77.4 ps at
-`u_col0/scan_in[3]` against the B-stepping's 75 ps); commit `6e7234a` fixes the top's ECO and its whole run is in
-progress, as is the release run's `ormara_acl`. The project's own checks miss the block's cell count (225,318 placed
-against about 125,000) and the clock transition of two leaf nets (60.8 and 61.8 ps against 60 ps), both in
-`signoff/pending`. The table below still shows the figures of the previous floorplan where no new run has finished.
-
 ## Targets
+
+Release 1.0 is commit `dcac9bd`, with the top's B-stepping ECO fixed at `6e7234a`. The figures below come from one
+`make signoff RECORD=1` run from a clean checkout of `dcac9bd` and the whole sign-off run of `ormara_acl_b` at
+`6e7234a` (runs/release-1.0.rst, runs/README.rst), unless the row names another run. Later commits change only
+documents, records and the hand-off views' constraint writer.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 25 ps) | 0.840 ns | column +24.7 ps, head +76.3 ps, top +29.1 ps; flat +22.1 ps | sign-off; `make flat-timing` | met |
-| Hold at SS and FF (5 ps) | no negative slack | column +9.0 ps, head +6.3 ps, top +12.8 ps; flat +11.6 ps | sign-off; `make flat-timing` | met |
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 25 ps) | 0.840 ns | column +35.9 ps, head +48.1 ps, top +15.7 ps; flat +5.2 ps | release sign-off; `make flat-timing` | met |
+| Hold at SS and FF (5 ps) | no negative slack | column +11.6 ps, head +12.2 ps, top +7.7 ps; flat +11.6 ps | release sign-off; `make flat-timing` | met |
 | Skew between `clk` and `clk_axi` ports | 30 ps, in both directions (interface specification) | added to the uncertainty between the clocks (55 ps setup, 35 ps hold) | sign-off timing of the top | met |
 | Sustained throughput | 595 Mpps | 823.7 Mpps (`test=workload`) | bench | met in simulation |
-| Worst case, four probes in each of three columns | 595 Mpps | 596.6 Mpps (`test=worst`, 20,000 keys) | bench; runs/contexts.rst | met in simulation |
+| Worst case, four probes in each of three columns | 595 Mpps | 596.6 Mpps (`test=worst`, 1,000 keys ten times) | bench; runs/contexts.rst | met in simulation |
 | One flow, four probes on one bank of a column | 595 Mpps | 1,091 Mpps (`test=flow`; 1,007 for two keys alternating) | bench; runs/review-2.rst | met in simulation |
-| Ordinary traffic | recorded | 783.7 Mpps; 3.05, 2.35, 2.09 and 1.91 probes per walk in `u_col0` to `u_col3` | bench | recorded |
-| Port budgets | key 340 ps, verdict 420 ps, AXI4-Lite 760 ps | held by the SDC; sign-off's sdc and slack checks pass | sign-off | met |
-| Max transition | data 100 ps, clock 60 ps | electrical passes; clock slew 38 ps column, 34 ps head, 42 ps top | sign-off | met |
+| Ordinary traffic | recorded | 783.7 Mpps | bench | recorded |
+| Port budgets | key 340 ps, verdict 420 ps, AXI4-Lite 760 ps | held by the SDC; sign-off's sdc and slack checks pass | release sign-off | met |
+| Max transition, data | 100 ps (75 ps in the B-stepping) | sign-off's electrical check passes at every level | release sign-off | met |
+| Max transition, clock | 60 ps at every pin of every clock net, SS | column 60.8 ps (2 pins), head 49.3 ps, top 61.8 ps (5 pins); at registers, typical corner: column 38.0, head 32.9, top 48.2 ps | `make clock-transition`; sign-off's `clock_slew_ps`; runs/clock-transition.rst | missed by 0.8 and 1.8 ps |
 | SLVT share | at most 35% of cells | 0% at every level | `scripts/check_targets.py` | met |
-| Hold buffers | under 8% of cell area | column 2.99%, head 3.00%, top 4.39% | `scripts/check_targets.py` | met |
-| Utilization | column 54%, head 52% | 53.8% and 51.5% at the floorplan (60.8% and 53.7% routed, with repair buffers and clock tree) | `scripts/check_floorplan.py`; sign-off | met at the floorplan |
-| Channels between partitions | at most 12 um | 11.88 to 11.99 um | `scripts/check_floorplan.py` | met |
+| Hold buffers | under 8% of cell area (10% after the ECO) | column 1.78%, head 4.02%, top 2.91% | `scripts/check_targets.py` | met |
+| Utilization | column 54%, head 52% | 53.9% and 51.5% at the floorplan | `scripts/check_floorplan.py` | met at the floorplan |
+| Outline | column 25,400 um2, head 13,450 um2, top's box 215,000 um2 | 25,314, 13,374 and 209,500 um2 (534.4 x 392.0 um) | sign-off's goals | met |
+| Channels between partitions | at most 12 um | 11.61 to 11.88 um, every pair of neighbours | `scripts/check_floorplan.py` | met |
 | Routing layers | partitions M6, top M7 | M6 and M7 | sign-off routing; `scripts/check_floorplan.py` | met |
-| L outline | north-east quarter left free, no pins on notch edges | nothing east of x 299.2 um and north of y 196.0 um; 598.4 x 392.0 um box | `scripts/check_floorplan.py` | met |
-| Static IR drop | 1.0% per partition, 2.0% top | column 0.39%, head 0.23%, top 1.23% | sign-off | met |
-| DRC and LVS | no error beyond a stock block's | none beyond a stock block's at every level, LVS clean (the B-stepping's partitions too) | sign-off | met |
-| Scan | full scan, eight chains per level joined at the top | 6,298 to 6,304 flops a chain through the top; every bit and inversion right | `make scan-shift` | met |
+| L outline | north-east quarter left free, no pins on notch edges | nothing east of x 267.2 um and north of y 196.0 um | `scripts/check_floorplan.py` | met |
+| Static IR drop | 1.0% per partition, 2.0% top | column 0.30%, head 0.26%, top 1.21% | release sign-off (SRAM power as specified: estimates) | met |
+| DRC and LVS | no error beyond a stock block's | no DRC error beyond a stock block's at any level in either stepping, LVS clean | release sign-off | met |
+| Scan | full scan, eight chains per level joined at the top | 6,298 to 6,304 flops a chain through the top in both steppings; every bit and inversion right | `make scan-shift` | met |
 | Reset behaviour | no unknown control output after either reset | none | `make xcheck` | met |
-| Coverage and mutants | 90% lines and branches; 26/30 and 14/20 | 100% lines, 98.5% or more branches; column 28/30 and 20/20, head 28/30 and 18/20, top 27/30 and 16/20 | sign-off; runs/coverage-mutants.rst | met |
-| Cells | about 125,000 placed, 28 SRAMs | 242,520 placed standard cells (160,187 synthesized), 28 SRAMs | `scripts/check_targets.py` | missed |
-| B-stepping: hold uncertainty 10 ps, data transition 75 ps | setup met, every other limit as above | column +14.4 / +8.6 ps and head +70.4 / +6.5 ps setup / hold, SIGNOFF PASS; top +27.6 / +6.8 ps, 75.5 ps on one clock-tree buffer input | `signoff run signoff/LEVEL_b.toml`; runs/b-stepping.rst | partitions met, top open |
-| B-stepping: cells added or moved | at most 3% of a level's cells | column 1.95%, head 2.96%, top 0.38%; no macro moved | `scripts/check_eco.py` | met |
-| B-stepping: hold buffers, SLVT | under 10%, at most 35% | column 3.91%, head 4.45%, top 4.38%; no SLVT | `scripts/check_targets.py --hold-limit 10` | met |
+| Coverage and mutants | 90% lines and branches; 26/30 and 14/20 | 100% lines, 98.5% branches or more; column 30/30 and 20/20, head 28/30 and 18/20, top 28/30 and 18/20 | release sign-off; runs/coverage-mutants.rst | met |
+| Cells | about 125,000 placed, 28 SRAMs | 225,318 placed standard cells (158,539 synthesized), 28 SRAMs | `scripts/check_targets.py`; runs/cells.rst | missed |
+| B-stepping: hold uncertainty 10 ps, data transition 75 ps | setup met, every other limit as above | column +37.5 / +9.0, head +47.1 / +11.5 ps, top +15.7 / +3.5 ps setup / hold; flat +5.0 / +8.1 ps | release sign-off of `signoff/LEVEL_b.toml` (the top's at `6e7234a`); runs/b-stepping.rst | met; SIGNOFF PASS at every level |
+| B-stepping: cells added or moved | at most 3% of a level's cells | column 2.24%, head 1.76%, top 0.34%; no macro moved | `scripts/check_eco.py`; runs/b-stepping.rst | met |
+| B-stepping: hold buffers, SLVT | under 10%, at most 35% | column 2.72%, head 4.83%, top 2.90%; no SLVT | `scripts/check_targets.py --hold-limit 10` | met |
+
+## Status
+
+**The block is not signed off**, because two of the project's own checks miss, although the sign-off command
+passes everywhere: every one of the six configurations gives SIGNOFF PASS with `--record`, `acl_column`, `acl_head`
+and `ormara_acl` and their B-steppings `acl_column_b`, `acl_head_b` and `ormara_acl_b`. Five of them come from the
+release run; its `ormara_acl_b` failed `electrical` by 2.4 ps (77.4 ps at `u_col0/scan_in[3]` against the
+B-stepping's 75 ps), and the top's B-stepping passes at commit `6e7234a`, whose ECO starts from wires extracted as
+sign-off extracts them and which changes no other layout (runs/release-1.0.rst).
+
+The two own checks that miss, both in `signoff/pending`: the block holds 225,318 placed standard cells
+(230,199 in the B-stepping) against the specification's "about 125,000", and two leaf nets miss the 60 ps clock
+transition at SS (60.8 ps in the column, 61.8 ps at the top, 59.1 ps there in the B-stepping). The specification
+is `doc/spec.rst`, the interface `doc/interface.rst`, the review table `doc/design_review.rst`, and the notes for
+the chip's integration `doc/integration.rst`; `make handoff` builds the views that integration receives.
 
 ## What is open
 
-- The block holds 242,520 placed cells against the specification's 125,000. The column needs 20 contexts (38,354
-  synthesized cells with shared walks, against 24,000 planned at 16) for the worst-case rate of 595 Mpps
-  (runs/contexts.rst), and repair, clock-tree and hold buffers add about 49% in layout. The head (4,427) and the
-  top (2,344) came out far below their estimates; the planned sizes are corrected in the specification.
-- The top's B-stepping is not signed off. Its run at commit `0e91d6e` passed every check that it finished
-  (slack +27.6 ps setup, +6.8 ps hold, frozen, equivalence, gate-level simulation, LVS) but failed `electrical` by
-  0.5 ps: the input of the clock-tree buffer `clkbuf_4_1__f_clk` reads 75.5 ps at SS against the 75 ps data
-  transition limit, and the clock tree is frozen in the B-stepping, so the ECO does not touch it (pending row
-  `ormara_acl_b:electrical`). That run was stopped before DRC, and the bench then had thirteen runs, one over
-  sign-off's twelve; it was not repeated. Rerouting that trunk wire on a wider rule, which keeps the tree's cells
-  and places, is the fix to try next.
-- The bench's twelve runs take about 55 s of simulation by sign-off's count, over the 40 s that keeps gate-level
-  simulation and mutants quick, and the worst case meets its goal by 1.6 Mpps.
-- Mutant survivors are listed in runs/coverage-mutants.rst. The two in the column's shared-walk logic are killed by
-  the shared-walk phase of `test=flow`, which was added after the column's recorded run.
-- `make ci` takes about 25 minutes, over the 20 aimed at.
-- `duplicates` shows repeated code left as it is to keep the signed-off layouts: the rows that a new walk loads at
-  allocation repeat the context's own next-row logic (`rtl/acl_column_contexts.sv`), the ECO's detailed route and
-  fill repeat those of `flow/route.tcl` and `flow/top/route.tcl`, the port-buffer code of `flow/stitch.tcl` stands
-  again in `flow/top/stitch.tcl`, and the testbench repeats some of its stimulus loops.
-- Three mutants of the shared-walk logic in `u_col1` to `u_col3` survive at the top (runs/coverage-mutants.rst);
-  the test that would reach them is not written yet.
+- The block holds 225,318 placed cells against the specification's 125,000 (own bar 187,500). Synthesis alone gives
+  158,539, because the column needs 20 contexts (37,944 synthesized cells) for the worst-case rate of 595 Mpps
+  (runs/contexts.rst), and repair, hold and clock-tree cells add 39% to the column. The placer's own repair, the
+  largest class, is gone (runs/cells.rst); the next are the timing repair on `scan_en` (757 cells a column), which no
+  sign-off mode times, and the SRAM write data, which a register per macro stack would shorten.
+- Clock transition at SS: 60.8 ps on two inputs of leaf buffers behind clock gates in the column, whose gated
+  branch's root buffer drives seven `BUFx12f` and already leaves at 55.8 ps, and 61.8 ps on one leaf net of the
+  top's table master. Five rebuilds of the trees did not clear both (runs/clock-transition.rst). Sign-off's own
+  clock slew check, at the registers at the typical corner, passes at every level.
+- `signoff run --release`: both heads pass (SIGNOFF PASS with the release bars); the columns' runs were stopped for
+  time after 20 and 21 checks had passed and none failed; the tops' were not made (runs/release-1.0.rst).
+- The bench's twelve runs take 45 to 51 s of simulator time by sign-off's count, over the 40 s planned: `workload`,
+  `traffic` and `load` load full tables for their purpose (runs/coverage-mutants.rst). Top mutants 17, 24, 96 and
+  102 survive, with their reasons there.
+- `duplicates` still shows the scan-chain linking code of `flow/stitch.tcl` and `flow/top/stitch.tcl`, and other
+  pairs between partition and top scripts; the port-buffer code and the route and fill sequence are shared now.
 
 ## Layout of the repository
 
@@ -80,27 +88,30 @@ against about 125,000) and the clock transition of two leaf nets (60.8 and 61.8 
 | `tb/` | the self-checking top-level testbench and the SRAM and clock-gate models for simulation |
 | `model/` | the Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated test cases, and the tests of the model and of the project's own checks |
-| `constraints/` | one SDC per level and mode |
-| `flow/` | layout stages (OpenROAD commands) and their Python computations |
-| `scripts/` | the project's own checks: floorplan, targets, scan shift, flat timing |
+| `constraints/` | one SDC per level and mode, and the B-stepping's overlays |
+| `flow/` | layout stages (OpenROAD commands), the B-stepping ECO, the hand-off views, and their Python computations |
+| `scripts/` | the project's own checks: floorplan, targets, ECO share, clock transition, scan shift, flat timing |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
-| `signoff/`, `designs/` | sign-off configurations with the locked limits, and the design descriptions |
-| `doc/` | specification, interface, design review |
+| `signoff/`, `designs/` | sign-off configurations with the locked limits, the pending list, and the design descriptions |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Use
 
 The project needs the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
 Verilator, KLayout, Python 3 with pytest, and the sign-off command `signoff`, which judges every level
-(`signoff run signoff/LEVEL.toml`). The test command, which CI runs, is
+(`signoff run signoff/LEVEL.toml`, and `signoff/LEVEL_b.toml` for the B-stepping). The test command, which CI runs, is
 
     make ci
 
 It runs the model's and the own checks' tests, the testbench with its internal checks, the bench at every level
 with coverage (and mutants at the top), the column's flow through global placement with its equivalence proof,
-sign-off's early run at every level, the floorplan check and the four-state reset simulation, in about 25 minutes
-(24 minutes in a fresh clone at commit `9a127f1`, 14 steps passed).
+sign-off's early run at every level, the floorplan check and the four-state reset simulation, in three lanes side
+by side (14 steps passed in 772 s in a fresh clone at commit `f373034` with the lanes added).
+
 `make final` takes both partitions to GDS, `make final-ormara_acl` the top, `make b-final` every level's
-B-stepping ECO into `build/b`, `make signoff` builds both steppings and runs the sign-off command and the own
-checks at every level, and `python3 model/gen_cases.py` regenerates `tests/cases/`. Each level's hand-off views
-(GDS, LEF, Liberty by corner, netlist, SPEF, SDC) are under `build/LEVEL` and `build/b/LEVEL`.
+B-stepping ECO into `build/b`, and `make signoff` builds both steppings from a clean checkout and runs the sign-off
+command at every level in both steppings (`RECORD=1` renews `runs/signoff.csv`) and the own checks. `make handoff`
+puts both steppings' views of every level (GDS, LEF, Liberty at three corners, netlist, SPEF at two, the constraints
+of each mode) into `build/handoff` with a list of checksums; `doc/integration.rst` is the reference for the chip's
+top integration. `python3 model/gen_cases.py` regenerates `tests/cases/`.
