@@ -84,7 +84,8 @@ the scan shift, flat timing and clock transition (``make signoff`` now goes on w
   the top, every bit and inversion right.
 - ``make flat-timing``: +5.2 ps setup and +11.6 ps hold (A), +5.0 ps and +8.1 ps (B), both modes and corners met.
 - ``make clock-transition``: fails on the column (60.8 ps at SS, both steppings) and the A-stepping's top (61.8 ps);
-  the head and the B-stepping's top pass (runs/clock-transition.rst).
+  the head passes, and the B-stepping's top reads 60.3 ps in the release run and 59.1 ps at ``6e7234a``
+  (runs/clock-transition.rst).
 - ``make xcheck``: no unknown control output after either reset.
 
 Release bars
@@ -106,4 +107,5 @@ Time
 The layout of both steppings took about 15 minutes (15:15 to 15:30). The four partition runs side by side took 67
 minutes, with two more release runs of the head beside them, and the two tops 121 minutes beside the column's
 release runs and the top's B-stepping run at ``6e7234a``; a top's DRC alone reads 432 windows. The B-stepping's own
-checks and the reset simulation followed. The whole run took about three and a half hours.
+checks and the reset simulation followed. The whole run took 12,315 s (3 hours 25 minutes) and ended with exit 2,
+since ``ormara_acl_b`` and the own targets failed.
