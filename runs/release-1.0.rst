@@ -55,6 +55,19 @@ Verdicts
      - +3.5
      - 30 checks, a whole run with ``--record``
 
+The run's log, kept beside its build tree, ends its sign-off part with these lines (``ormara_acl_b``'s run was
+stopped, so it printed none)::
+
+    SIGNOFF PASS acl_column: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS acl_head: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS acl_column_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS acl_head_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ormara_acl: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and the run of the top's B-stepping at ``6e7234a``::
+
+    SIGNOFF PASS ormara_acl_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 ``ormara_acl_b`` failed ``electrical`` in the release run::
 
     fail slew/func/SS: 1 pins over; worst u_col0/scan_in[3] 0.07737 ns (at most 0.075)
