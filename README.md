@@ -107,7 +107,8 @@ Verilator, KLayout, Python 3 with pytest, and the sign-off command `signoff`, wh
 It runs the model's and the own checks' tests, the testbench with its internal checks, the bench at every level
 with coverage (and mutants at the top), the column's flow through global placement with its equivalence proof,
 sign-off's early run at every level, the floorplan check and the four-state reset simulation, in three lanes side
-by side (14 steps passed in 772 s in a fresh clone at commit `f373034` with the lanes added).
+by side: 14 steps passed in 737 s (12.3 minutes) through `.ci/run` with an empty HOME, in a fresh clone of commit
+`4644c47`.
 
 `make final` takes both partitions to GDS, `make final-ormara_acl` the top, `make b-final` every level's
 B-stepping ECO into `build/b`, and `make signoff` builds both steppings from a clean checkout and runs the sign-off
