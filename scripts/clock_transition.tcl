@@ -71,20 +71,7 @@ note "$title, limit $limit ps"
 note "layout: $layout"
 note "timing views of partitions: [expr {[llength $::env(PARTITIONS)] ? [join $::env(PARTITIONS) {, }] : {none}}]"
 
-# A cell without a Liberty view would leave its pins untimed, so only fill, decap and taps may lack one.
-set unseen {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $unseen $master]} {
-        dict set unseen $master [expr {![regexp {^(TAPCELL|FILLER|DECAP)} $master]
-            && ![llength [get_lib_cells -quiet */$master]]}]
-    }
-}
-dict for {master missing} $unseen {
-    if {$missing} {
-        lappend faults "no Liberty view of $master at corner $corner"
-    }
-}
+source scripts/liberty_views.tcl
 
 # parasitics extracted from this layout in the session before, so they must be as new as it
 set parasitics $::env(SPEF)

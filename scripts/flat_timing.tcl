@@ -33,20 +33,7 @@ foreach netlist $netlists {
 link_design -hier $level
 set block [ord::get_db_block]
 
-# A cell without a Liberty view would drop out of every path unseen, so only fill, decap and taps may lack one.
-set unseen {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $unseen $master]} {
-        dict set unseen $master [expr {![regexp {^(TAPCELL|FILLER|DECAP)} $master]
-            && ![llength [get_lib_cells -quiet */$master]]}]
-    }
-}
-dict for {master missing} $unseen {
-    if {$missing} {
-        lappend faults "no Liberty view of $master at corner $corner"
-    }
-}
+source scripts/liberty_views.tcl
 
 # parasitics: each partition's at its instances, then the top's own
 note "flat timing of $level, mode $mode, corner $corner"
