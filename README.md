@@ -15,7 +15,8 @@ two cycles (595 Mpps) while no key needs more than four probes in a column.
 Release 1.0 is commit `dcac9bd`, with the top's B-stepping ECO fixed at `6e7234a`. The figures below come from one
 `make signoff RECORD=1` run from a clean checkout of `dcac9bd` and the whole sign-off run of `ormara_acl_b` at
 `6e7234a` (runs/release-1.0.rst, runs/README.rst), unless the row names another run. Later commits change only
-documents, records and the hand-off views' constraint writer.
+documents, records, the hand-off views' constraint writer, `make signoff`'s handling of a failing own check, and
+the own checks' shared Liberty-view test, none of which the layouts or the sign-off runs read.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
