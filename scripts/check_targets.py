@@ -149,12 +149,14 @@ def check_block(report, measured):
     cells = top["cells"] + sum(count * measured[level]["cells"] for level, count in copies.items())
     slvt = top["slvt"] + sum(count * measured[level]["slvt"] for level, count in copies.items())
     terms = " + ".join(f"{count} x {measured[level]['cells']:,} ({level})" for level, count in copies.items())
-    limit = CELLS_MARGIN * SPECIFIED_CELLS
+    # The first estimate was corrected once the column's contexts were set for the worst-case rate (doc/spec.rst,
+    # Cell counts); the placed count is held to the same rule against the corrected plan.
+    limit = CELLS_MARGIN * CORRECTED_CELLS
     report.line(cells <= limit, "block", "cells",
                 f"{terms} + {top['cells']:,} (top's own) = {cells:,} placed standard cells, "
-                f"{cells / SPECIFIED_CELLS:.2f}x the specified {SPECIFIED_CELLS:,} and "
-                f"{cells / CORRECTED_CELLS:.2f}x the corrected plan of {CORRECTED_CELLS:,} "
-                f"(limit {CELLS_MARGIN:g}x the specified, {limit:,.0f})")
+                f"{cells / CORRECTED_CELLS:.2f}x the corrected plan of {CORRECTED_CELLS:,} and "
+                f"{cells / SPECIFIED_CELLS:.2f}x the first estimate of {SPECIFIED_CELLS:,} "
+                f"(limit {CELLS_MARGIN:g}x the corrected plan, {limit:,.0f})")
     share = percent(slvt, cells)
     report.line(share <= SLVT_LIMIT_PCT, "block", "SLVT share",
                 f"{share:.1f}% of {cells:,} standard cells ({slvt:,} SLVT, limit {SLVT_LIMIT_PCT:g}%)")

@@ -81,13 +81,16 @@ def test_hold_buffers_over_limit_fail_and_the_eco_limit_is_a_parameter(tmp_path)
                for line in lines), lines
 
 
-def test_block_beyond_one_and_a_half_times_the_specified_cells_fails(tmp_path):
-    status, lines = check(tmp_path, {**good(), "acl_column": column(plain=46_936)})
+def test_block_beyond_one_and_a_half_times_the_corrected_plan_fails(tmp_path):
+    status, lines = check(tmp_path, {**good(), "acl_column": column(plain=59_936)})
     assert status == 1
-    assert any(line.startswith("FAIL block cells: 4 x 47,000 (acl_column)") and "1.50x the specified 125,000" in line
-               for line in lines), lines
-    status, lines = check(tmp_path, {**good(), "acl_column": column(plain=45_900)})
+    assert any(line.startswith("FAIL block cells: 4 x 60,000 (acl_column)") and "1.50x the corrected plan of 160,000"
+               in line and "(limit 1.5x the corrected plan, 240,000)" in line for line in lines), lines
+    # over one and a half times the first estimate, within the same rule against the corrected plan
+    status, lines = check(tmp_path, {**good(), "acl_column": column(plain=59_900)})
     assert status == 0, lines
+    assert any(line.startswith("PASS block cells: 4 x 59,964 (acl_column)") and "1.92x the first estimate of 125,000"
+               in line for line in lines), lines
 
 
 def test_missing_def_fails(tmp_path):
