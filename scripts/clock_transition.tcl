@@ -134,7 +134,11 @@ foreach line [split $text \n] {
     }
     set pin [get_pins -quiet $driver]
     set port [$block findBTerm $driver]
-    if {[llength $pin]} {
+    set iterm [$block findITerm $driver]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        # an output left without a net, such as a spare tie cell, carries no clock
+        continue
+    } elseif {[llength $pin]} {
         set net [get_full_name [get_property $pin net]]
     } elseif {$port ne "NULL" && [$port getNet] ne "NULL"} {
         set net [[$port getNet] getName]

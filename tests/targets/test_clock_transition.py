@@ -106,7 +106,9 @@ def partition(span, routed):
     ports = {"clk": ("INPUT", 0.2, 5.0), "d_in": ("INPUT", 0.2, 9.0), "q_out": ("OUTPUT", 0.2, 1.0)}
     cells = {"clkbuf_0_clk": ("BUFx4_ASAP7_75t_R", 1.0, 4.0),
              "first_q": ("DFFHQNx1_ASAP7_75t_R", 1.0 + span, 7.0),
-             "second_q": ("DFFHQNx1_ASAP7_75t_R", 1.0 + span, 1.0)}
+             "second_q": ("DFFHQNx1_ASAP7_75t_R", 1.0 + span, 1.0),
+             "spare_tie": ("TIEHIx1_ASAP7_75t_R", 6.0, 9.0)}
+    # the tie cell's output is left without a net, as timing repair can leave one
     nets = {"clk": [("PIN", "clk"), ("clkbuf_0_clk", "A")],
             "clknet_0_clk": [("clkbuf_0_clk", "Y"), ("first_q", "CLK"), ("second_q", "CLK")],
             "d_in": [("PIN", "d_in"), ("first_q", "D")],
