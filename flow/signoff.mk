@@ -6,16 +6,20 @@
 # The partitions' four configurations run side by side, then the two tops, whose levels check reads the partitions'
 # reports. Each run has its own folder and log under $(BUILD)/signoff; RECORD=1 renews runs/signoff.csv.
 SIGNOFF_RUN_JOBS ?= 4
+# the two tops run alone after the partitions, and their DRC windows take the cores
+SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
+# RELEASE=1 applies the release bars, under which an open item fails
+SIGNOFF_RELEASE := $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_PARTITION_CONFIGS := acl_column acl_head acl_column_b acl_head_b
 SIGNOFF_TOP_CONFIGS := ormara_acl ormara_acl_b
 
-# $(1) configurations run side by side; the shell's status is 1 when any of them does not pass
+# $(1) configurations run side by side at $(2) cores each; the shell's status is 1 when any of them does not pass
 define signoff_group
 runs=""; \
 for config in $(1); do \
-  signoff run signoff/$$config.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_RUN_JOBS) --out $(BUILD)/signoff/$$config \
-    > $(BUILD)/signoff/$$config.log 2>&1 & \
+  signoff run signoff/$$config.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) -j $(2) \
+    --out $(BUILD)/signoff/$$config > $(BUILD)/signoff/$$config.log 2>&1 & \
   runs="$$runs $$!"; \
 done; \
 for run in $$runs; do wait $$run || status=1; done; \
@@ -28,8 +32,8 @@ signoff:
 	$(MAKE) --no-print-directory final-ormara_acl views-ormara_acl
 	$(MAKE) --no-print-directory b-final
 	@status=0; mkdir -p $(BUILD)/signoff; \
-	$(call signoff_group,$(SIGNOFF_PARTITION_CONFIGS)); \
-	$(call signoff_group,$(SIGNOFF_TOP_CONFIGS)); \
+	$(call signoff_group,$(SIGNOFF_PARTITION_CONFIGS),$(SIGNOFF_RUN_JOBS)); \
+	$(call signoff_group,$(SIGNOFF_TOP_CONFIGS),$(SIGNOFF_TOP_JOBS)); \
 	python3 scripts/check_floorplan.py $(LEVELS) || status=1; \
 	$(MAKE) --no-print-directory -k targets || status=1; \
 	$(MAKE) --no-print-directory b-targets || status=1; \
