@@ -600,42 +600,53 @@ typical corner only, and are estimates until the layout runs measure them.
 Cell counts
 ~~~~~~~~~~~
 
+The first estimate of the block was about 125,000 placed cells, with 24,000
+in each column at 16 contexts. The column needs 20 contexts to sustain
+595 Mpps in ``test=worst`` (runs/contexts.rst), and the head and the top's
+own logic came out far smaller than planned at the first synthesis. The plan is therefore corrected to 160,000 synthesized cells, and
+the placed count of the block is held to 1.5 times the corrected plan
+(240,000) by ``scripts/check_targets.py``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 26 22 24
+   :widths: 22 17 17 22 22
 
    * - Level
-     - Planned cells
+     - First estimate
+     - Corrected plan
      - Synthesized
-     - Placed, after layout
+     - Placed
    * - ``acl_column``, each of four
-     - 24,000 at 16 contexts, corrected to 38,400 at 20
+     - 24,000 at 16 contexts
+     - 38,400 at 20 contexts
      - 37,944 at 20 with shared walks (29,503 at 16, 23,730 at 11)
      - 52,630
    * - ``acl_head``
-     - 19,000, corrected to 4,500
+     - 19,000
+     - 4,500
      - 4,417
      - 7,513
    * - ``ormara_acl``, own logic
-     - 10,000, corrected to 2,400
+     - 10,000
+     - 2,400
      - 2,346
      - 7,285
    * - block, four columns
-     - 125,000, corrected to 160,000
+     - 125,000
+     - 160,000
      - 158,539
-     - 225,318 (230,257 in the B-stepping)
+     - 225,318 (230,199 in the B-stepping)
 
 The head is far below its estimate because its hash logic forms only the
 partial CRC bits that the Bloom screens use (eight bits of each source
 partial CRC and two of each destination one), and the top's own logic holds
-only the AXI4-Lite slave, the table master and the result return. Both
-planned sizes are corrected to the first synthesis. Synthesized counts are
-cells before scan, clock tree and repair buffers (register keeping on, RVT
-and LVT at the slow corner). Placed counts are the routed standard cells
-without taps, fill and decap, from the layout of commit ``98bae4d``: layout
-adds repair buffers, hold buffers and the clock tree, 39% in the column
-(runs/cells.rst). The top's placed cells are mostly the repeaters of its
-channel hops.
+only the AXI4-Lite slave, the table master and the result return.
+Synthesized counts are cells before scan, clock tree and repair buffers
+(register keeping on, RVT and LVT at the slow corner). Placed counts are the
+routed standard cells without taps, fill and decap, from the layout of
+release 1.0, which release 1.0.1 keeps. Layout adds repair buffers, hold
+buffers and the clock tree, 39% in the column (runs/cells.rst). The top's placed cells
+are mostly the repeaters of its channel hops.
 
 Partition areas
 ~~~~~~~~~~~~~~~
