@@ -92,3 +92,59 @@ both:
 The top's trunks are sensitive to any change of its tree: every variant that moved its clusters or aim left one
 trunk between 70 and 96 ps. The committed trees give the lowest worst pin at both levels, and the miss stays in
 ``signoff/pending`` as ``clock_transition`` with these figures.
+
+Mending the nets where they stand
+---------------------------------
+
+The misses were then read net by net on the release layout, and the nets were mended after the tree was built
+instead of changing the tree builder's settings. The scripts were run on the working tree (the sizes and reaches
+below) and judged by this check after routing. They are not kept, for the reasons at the end.
+
+In the column, each context's clock gate stands near the middle of the context's registers, which spread over the
+whole column (about 60 x 105 um). The builder puts one ``BUFx24`` root beside the gate (input slew 17 to 21 ps),
+and that root drives six to ten leaf buffers, the farthest 40 to 55 um away, on 35 to 44 fF. The root's output
+reads 34 to 42 ps, and the far leaves' inputs 45 to 60.8 ps. One branch (``_12563_``) has a ``BUFx6f`` as a second
+level on 24 fF, whose output already reads 55.8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Mending
+     - Column at SS
+     - Column latency
+     - Top at SS
+   * - release trees (``52fa782``)
+     - 60.8 ps
+     - 239.6 ps
+     - 61.8 ps
+   * - a buffer for each half of a gated root's loads, placed at the half's middle; far halves of leaves over
+       30 um moved to a copy of the leaf buffer; tree buffers sized up to a 45 ps estimate; the same after repair
+     - 50.5 ps
+     - 260.6 ps
+     - 96.5 ps, 88.7 ps with the top's leaves left as built
+   * - as above, with the trunk nets split too
+     - 47.3 ps
+     - 295.5 ps
+     - global route overflows
+   * - two roots for each gated root, each between the gate and its half, gates sized up to ``ICGx5``
+     - 67.2 ps at a new root's input
+     - 254.5 ps
+     - not built
+
+The mended column reads 50.5 ps, but every mending adds to the column's latency (the slow timing
+view's clock tree path), and the top's tree has to match it. At the top the setup repair after the tree then moves
+trunk buffers for skew: a probe of ``clkbuf_7_1_0_clk`` placed it 199.4 um from the left edge before
+``repair_timing -setup`` and 238.6 um after, which left its input net 147 um long and 96.5 ps at its far pin. The
+repair's ``-skip_cell_moves`` and ``set_dont_touch`` on the tree cells left the same net (106 ps). Every mending of
+the top's nets after the repair (splitting the nets over the tree's 80 um bound, moving the buffers back between
+driver and loads, sizing, splitting leaves) overflowed global route at the crossing of the channel and the
+``u_col1``/``u_col2`` gap (x 226 to 230 um, y 182 to 194 um, 135 to 148% of what detailed routing can fill, against
+117% in the release), where every east-west hop and the clock's entry meet. With the column whose trunks were
+split, a placement density of 0.55 and a derating of 0.10 instead of 0.25 on M4 and above overflowed there too.
+The top's flow as released, with the mended column's views, read 103.8 ps and missed setup by 10.9 ps in the
+flow's own report.
+
+The release therefore keeps the release trees, whose misses are 0.8 ps and 1.8 ps. Closing the top needs room at
+that crossing, or a top tree that the setup repair does not move, before the column's latency can change.
+
