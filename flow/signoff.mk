@@ -9,8 +9,12 @@ SIGNOFF_RUN_JOBS ?= 4
 # the two tops run alone after the partitions, and their DRC windows take the cores
 SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_RECORD := $(if $(filter 1,$(RECORD)),--record)
-# RELEASE=1 applies the release bars, under which an open item fails
+# RELEASE=1 applies the release bars, under which an open item fails. A release run compares its figures with
+# runs/signoff.csv, so it cannot renew them.
 SIGNOFF_RELEASE := $(if $(filter 1,$(RELEASE)),--release)
+ifneq ($(and $(SIGNOFF_RECORD),$(SIGNOFF_RELEASE)),)
+$(error RELEASE=1 compares with runs/signoff.csv and cannot take RECORD=1: record first, then release)
+endif
 SIGNOFF_PARTITION_CONFIGS := acl_column acl_head acl_column_b acl_head_b
 SIGNOFF_TOP_CONFIGS := ormara_acl ormara_acl_b
 

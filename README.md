@@ -107,8 +107,8 @@ by side: 14 steps passed in 737 s (12.3 minutes) through `.ci/run` with an empty
 
 `make final` takes both partitions to GDS, `make final-ormara_acl` the top, `make b-final` every level's
 B-stepping ECO into `build/b`, and `make signoff` builds both steppings from a clean checkout and runs the sign-off
-command at every level in both steppings (`RECORD=1` renews `runs/signoff.csv`, `RELEASE=1` applies the release
-bars) and the own checks. `make handoff`
+command at every level in both steppings (`RECORD=1` renews `runs/signoff.csv`; `RELEASE=1` applies the release
+bars, which compare with that file, in a run of its own) and the own checks. `make handoff`
 puts both steppings' views of every level (GDS, LEF, Liberty at three corners, netlist, SPEF at two, the constraints
 of each mode) into `build/handoff` with a list of checksums; `doc/integration.rst` is the reference for the chip's
 top integration. `python3 model/gen_cases.py` regenerates `tests/cases/`.
