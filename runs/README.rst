@@ -331,3 +331,73 @@ beside this file give cause, fix and figures of the runs that decided something.
      - 0
      - 0
      - 916
+   * - release 1.0.1 sign-off (record)
+     - 2d0b73e
+     - acl_column
+     - sign-off, PASS
+     - +35.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 9,247
+   * - release 1.0.1 sign-off (record)
+     - 2d0b73e
+     - acl_head
+     - sign-off, PASS
+     - +48.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 1,170
+   * - release 1.0.1 sign-off (record)
+     - 2d0b73e
+     - ormara_acl
+     - sign-off, PASS
+     - +15.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 914
+   * - release 1.0.1 sign-off, B-stepping (record)
+     - 2d0b73e
+     - acl_column
+     - sign-off, PASS
+     - +37.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 9,337
+   * - release 1.0.1 sign-off, B-stepping (record)
+     - 2d0b73e
+     - acl_head
+     - sign-off, PASS
+     - +47.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,180
+   * - release 1.0.1 sign-off, B-stepping (record)
+     - 2d0b73e
+     - ormara_acl
+     - sign-off, PASS
+     - +15.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 916
+   * - release 1.0.1 flat-timing
+     - 2d0b73e
+     - block
+     - flat timing, both steppings
+     - +5.2 (B +5.7)
+     - 0
+     - +11.6 (B +8.4)
+     - n/a
+     - n/a
+     - n/a
