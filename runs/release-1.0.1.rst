@@ -110,8 +110,18 @@ run's partition reports:
       SIGNOFF PASS acl_head: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
       SIGNOFF PASS acl_head_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-- ``acl_column`` and ``acl_column_b``: running at the time of writing, with no check failed (12 and 16 passed).
-- ``ormara_acl`` and ``ormara_acl_b``: running at the time of writing (started at 05:22).
+- ``ormara_acl``: SIGNOFF PASS with the release bars (30 checks, DRC and the record among them)::
+
+      SIGNOFF PASS ormara_acl: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+- ``ormara_acl_b``: 27 checks had passed and none had failed when the session's time ran out, with its DRC at 128 of
+  432 windows; ``drc``, ``goals`` and ``levels`` were not reached. It ran at four cores beside ``ormara_acl``'s nine.
+- ``acl_column`` and ``acl_column_b``: 17 and 16 checks had passed and none had failed when they were stopped at
+  05:55 to give the tops' runs the cores. Not reached were ``bench``, ``clocks``, ``constrained``, ``coverage``,
+  ``drc``, ``exceptions``, ``gatesim``, ``goals``, ``ir``, ``mutants`` and ``sdc`` (and ``power`` and ``routing`` in
+  the B-stepping), with the record.
+
+Every check that these runs reached passed; three of the six did not run to their end.
 
 Time
 ----

@@ -67,9 +67,9 @@ chip's integration `doc/integration.rst`; `make handoff` builds the views that i
   adds 21 ps to its clock latency; the top's tree rebuilt on that reads 89 to 104 ps, because setup repair moves
   the top's trunk buffers, and every mending after the repair overflows global route at the crossing of the
   channel and the `u_col1`/`u_col2` gap (runs/clock-transition.rst).
-- `signoff run --release`: both heads pass in both steppings (SIGNOFF PASS with the release bars); the columns'
-  release-bar runs had passed every check they had reached when the session's time ran out, and the tops' were not
-  made (runs/release-1.0.1.rst).
+- `signoff run --release`: `acl_head`, `acl_head_b` and `ormara_acl` pass with the release bars; `ormara_acl_b`
+  (27 checks, DRC a third done) and the columns (17 and 16 checks) had failed nothing when their runs ended unfinished
+  for time (runs/release-1.0.1.rst).
 - Cells added in layout: the column grows 39% from synthesis to layout (37,944 to 52,630), the head 70% and the
   top's own logic threefold; the largest classes are the timing repair on `scan_en` and the SRAM write data
   (runs/cells.rst).
