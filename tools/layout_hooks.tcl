@@ -30,3 +30,13 @@ proc global_route_checked {report arguments} {
         error "global routing overflows; the crowded places are in $report"
     }
 }
+
+# more rounds of setup repair, which write logic anew before they buffer
+proc high_effort {} {
+    set_effort high
+}
+
+# hold repair that aims the ends it mends some picoseconds past the margin, for the drift to extracted wires
+proc repair_hold_past {margin beyond} {
+    repair_timing -hold -hold_margin $margin -hold_beyond $beyond
+}
