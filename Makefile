@@ -51,7 +51,7 @@ VIEW_CORNERS := slow typical fast
 LAYOUT_COMMON := flow/libraries.tcl flow/open.tcl flow/save.tcl flow/plan.py flow/slots.toml tools/flow.mk \
   tools/layout_hooks.tcl
 OUTPUTS_place = $(BUILD)/$(1)/$(1).png $(BUILD)/$(1)/place.v
-INPUTS_place = constraints/$(1).func.sdc flow/checks.tcl flow/picture.tcl flow/cell_counts.py
+INPUTS_place = constraints/$(1).func.sdc flow/checks.tcl flow/picture.tcl flow/cell_counts.py flow/fanout_tree.tcl
 AFTER_place = $(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.log) && \
   python3 flow/cell_counts.py $(BUILD)/$(1)/place.v > $(BUILD)/$(1)/place.counts.txt &&
 

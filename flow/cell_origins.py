@@ -24,19 +24,21 @@ REPEATERS = ("buffers", "inverters")
 
 # Instance names as each step of the flow gives them. The taps stage and the fillers of the route stage name the
 # physical cells, the clock tree builder names its buffers clkbuf_ (and the top's delay buffers NAME_delay), the
-# stitch stage names the port and scan buffers, and the repairs name theirs by the kind of fix.
+# placement names the trees of the test controls, the stitch stage the port and scan buffers, and the repairs name
+# theirs by the kind of fix.
 NAMES = (
     (re.compile(r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW|FILLER)_"), "physical"),
     (re.compile(r"clkbuf_|clkload\d+$|\w+_delay\d*$"), "clock tree"),
     (re.compile(r"hold\d+$"), "hold"),
+    (re.compile(r"(scan_en|test_mode)_tree\d+$"), "test control trees"),
     (re.compile(r"(port_buffer|scan_in_buffer|scan_out_buffer)_\d+$"), "port buffers"),
     (re.compile(r"(load_slew|wire|max_cap|fanout)\d+$"), "design repair"),
     (re.compile(r"(rebuffer|remap|split|clone)\d+$"), "repair"),
     (re.compile(r"_\d+_$|.*[.$]"), "synthesis"),
 )
-ORIGIN_ORDER = ("synthesis", "ties", "port buffers", "placement repair", "design repair", "timing repair", "repair",
-                "clock tree", "hold", "physical")
-UNTRACED = ("synthesis", "ties", "clock tree", "physical")
+ORIGIN_ORDER = ("synthesis", "ties", "port buffers", "test control trees", "placement repair", "design repair",
+                "timing repair", "repair", "clock tree", "hold", "physical")
+UNTRACED = ("synthesis", "ties", "test control trees", "clock tree", "physical")
 
 
 class Fault(Exception):

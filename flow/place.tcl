@@ -10,6 +10,15 @@ set_global_routing_layer_adjustment $place_min_layer-$place_max_layer 0.25
 # The placer's own repair runs on the rough placement at overflow 0.3 and 0.18, and its buffers then outlast the
 # spreading that they were planned for, so the netlist is repaired once on the final placement instead.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# Scan enable and test mode are held by case analysis in every sign-off mode, which still holds their nets to the
+# slew limit. Each gets a buffer tree planned from where its loads lie, and the tree is held, since the repairs
+# otherwise buffer these nets load by load and rebuffer them after the clock tree, though no path runs through them.
+source flow/fanout_tree.tcl
+foreach port {scan_en test_mode} {
+    plan_fanout_tree $port $place_fanout_buffer $place_fanout_count $place_fanout_span
+}
+detailed_placement
 estimate_parasitics -placement
 
 # The repair buffers a weak driver rather than size it, registers among them, which costs a cell for every net of a

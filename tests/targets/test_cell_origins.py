@@ -96,3 +96,12 @@ def test_def_without_nets_fails(tmp_path):
                             capture_output=True, text=True, timeout=120)
     assert result.returncode == 1
     assert "has no NETS section" in result.stderr
+
+
+def test_test_control_trees(tmp_path):
+    cells = CELLS + [("BUFx12f_ASAP7_75t_R", "scan_en_tree3", {"A": "d", "Y": "scan_en_leaf"}),
+                     ("BUFx12f_ASAP7_75t_R", "test_mode_tree4", {"A": "d", "Y": "test_mode_leaf"})]
+    status, lines, errors = run(tmp_path, netlist(cells))
+    assert status == 0, errors
+    assert row(lines, "test control trees") == ["0", "0", "2", "0", "0", "0", "2"]
+    assert "standard cells without taps, fill and decap: 12" in lines
