@@ -16,7 +16,9 @@ foreach inst [$block getInsts] {
     }
     if {!$off} {
         set box [$inst getBBox]
-        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+            $clock]
     }
 }
 set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
@@ -26,6 +28,8 @@ if {$chains == 0 || [llength $flops] < 2 * $chains} {
 
 # Each chain takes a stripe of equal count across the die. It runs north through the stripe's west half and back
 # south through its east half, in bands that alternate direction, so that both ends lie near the south edge pins.
+# Within a band the flops of one clock gate follow each other, since a step between the branches of two gates
+# carries their skew and needs hold buffers in shift.
 set units [$block getDbUnitsPerMicron]
 set band [expr {round($scan_band * $units)}]
 set flops [lsort -integer -index 1 $flops]
@@ -36,15 +40,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set half [expr {[llength $stripe] / 2}]
     set order {}
     foreach part [list [lrange $stripe 0 [expr {$half - 1}]] [lrange $stripe $half end]] north {1 0} {
-        set keyed {}
+        set rows {}
         foreach flop $part {
-            lassign $flop inst x y
+            lassign $flop inst x y clock
             set row [expr {$y / $band}]
             set along [expr {$row % 2 == $north ? $x : -$x}]
-            lappend keyed [list $inst [expr {$north ? $row : -$row}] $along]
+            dict lappend rows [expr {$north ? $row : -$row}] [list $inst $along $clock]
         }
-        foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-            lappend order [lindex $flop 0]
+        foreach row [lsort -integer [dict keys $rows]] {
+            set branches {}
+            foreach flop [dict get $rows $row] {
+                dict lappend branches [lindex $flop 2] $flop
+            }
+            set keyed {}
+            dict for {clock members} $branches {
+                set alongs [lmap flop $members {lindex $flop 1}]
+                lappend keyed [list [expr {[tcl::mathop::+ {*}$alongs] / double([llength $alongs])}] \
+                    [lsort -integer -index 1 $members]]
+            }
+            foreach branch [lsort -real -index 0 $keyed] {
+                foreach flop [lindex $branch 1] {
+                    lappend order [lindex $flop 0]
+                }
+            }
         }
     }
     lappend orders $order
