@@ -59,6 +59,7 @@ if {[llength $late]} {
 }
 
 keep_port_buffers
+high_effort
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin

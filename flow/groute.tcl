@@ -24,9 +24,10 @@ report_corners routed
 # timing repair on the global routes
 global_route -start_incremental
 keep_port_buffers
+high_effort
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold_past $route_hold_margin $route_hold_beyond
 detailed_placement
 global_route_checked $congestion -end_incremental
 check_placement
