@@ -1311,7 +1311,9 @@ Each reset alone
        0, ``STATUS[0]`` reads 0, and ``CMD_GO`` ends with SLVERR.
    * - ``rst_n`` released
      - All tables read zero, the default action is 0, and the column
-       registers, counters and staging registers are 0.
+       registers and counters are 0. The staging registers of the column
+       lanes and of an action's half 0 keep their values, since every
+       table command writes them before the write that uses them.
    * - ``rst_axi_n`` asserted with keys flowing
      - Classification goes on. Keys and verdicts are not affected.
    * - ``rst_axi_n`` asserted during an AXI transaction
