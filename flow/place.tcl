@@ -14,11 +14,14 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 # Scan enable and test mode are held by case analysis in every sign-off mode, which still holds their nets to the
 # slew limit. Each gets a buffer tree planned from where its loads lie, and the tree is held, since the repairs
 # otherwise buffer these nets load by load and rebuffer them after the clock tree, though no path runs through them.
-source flow/fanout_tree.tcl
-foreach port {scan_en test_mode} {
-    plan_fanout_tree $port $place_fanout_buffer $place_fanout_count $place_fanout_span
+# The top leaves them to the repair, since its loads lie around the partitions.
+if {[info exists place_fanout_buffer]} {
+    source flow/fanout_tree.tcl
+    foreach port {scan_en test_mode} {
+        plan_fanout_tree $port $place_fanout_buffer $place_fanout_count $place_fanout_span
+    }
+    detailed_placement
 }
-detailed_placement
 estimate_parasitics -placement
 
 # The repair buffers a weak driver rather than size it, registers among them, which costs a cell for every net of a
