@@ -43,5 +43,22 @@ foreach inst [$block getInsts] {
 if {!$fenced} {
     error "no instance matches $macros_port_synchronizer"
 }
+
+# The inverters behind the synchronizer's registers join the fence, since the timing-driven placement once put
+# the one that drives both port gates 300 um away, where the verdict path then missed by 430 ps.
+foreach inst [$group getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {[$load isInputSignal] && [$cell getGroup] eq "NULL" && ![[$cell getMaster] isBlock]} {
+                $group addInst $cell
+                incr fenced
+            }
+        }
+    }
+}
 puts "fence port_synchronizer: $fenced cells in the west strip from y [expr {double($low) / $units}]"
 source flow/save.tcl
