@@ -32,7 +32,7 @@ NAMES = (
     (re.compile(r"hold\d+$"), "hold"),
     (re.compile(r"(scan_en|test_mode)_tree\d+$"), "test control trees"),
     (re.compile(r"(port_buffer|scan_in_buffer|scan_out_buffer)_\d+$"), "port buffers"),
-    (re.compile(r"(load_slew|wire|max_cap|fanout)\d+$"), "design repair"),
+    (re.compile(r"(load_slew|wire|max_cap|max_length|fanout)\d+$"), "design repair"),
     (re.compile(r"(rebuffer|remap|split|clone)\d+$"), "repair"),
     (re.compile(r"_\d+_$|.*[.$]"), "synthesis"),
 )

@@ -13,7 +13,8 @@ CELLS = [
     ("AND2x2_ASAP7_75t_R", "_11_", {"A": "state_near", "B": "state_late", "Y": "both"}),
     ("BUFx2_ASAP7_75t_R", "port_buffer_0", {"A": "both", "Y": "q[0]"}),
     ("TIELOx1_ASAP7_75t_R", "_12_", {"L": "q[1]"}),
-    ("BUFx2_ASAP7_75t_R", "load_slew5", {"A": "d", "Y": "d_buffered"}),
+    ("BUFx2_ASAP7_75t_R", "load_slew5", {"A": "d", "Y": "d_near"}),
+    ("BUFx2_ASAP7_75t_R", "max_length6", {"A": "d_near", "Y": "d_buffered"}),
     ("BUFx4_ASAP7_75t_R", "clkbuf_0_clk", {"A": "clk", "Y": "clk_leaf"}),
     ("TAPCELL_ASAP7_75t_R", "TAP_TAPCELL_ROW_0_1", {}),
 ]
@@ -47,16 +48,16 @@ def test_cells_by_origin_and_their_trees(tmp_path):
     assert row(lines, "synthesis") == ["1", "1", "0", "1", "0", "0", "3"]
     assert row(lines, "ties") == ["0", "0", "0", "0", "1", "0", "1"]
     assert row(lines, "port buffers") == ["0", "0", "1", "0", "0", "0", "1"]
-    assert row(lines, "design repair") == ["0", "0", "1", "0", "0", "0", "1"]
+    assert row(lines, "design repair") == ["0", "0", "2", "0", "0", "0", "2"]
     assert row(lines, "repair") == ["0", "0", "2", "0", "0", "0", "2"]
     assert row(lines, "clock tree") == ["0", "0", "1", "0", "0", "0", "1"]
     assert row(lines, "hold") == ["0", "0", "1", "0", "0", "0", "1"]
     assert row(lines, "physical") == ["0", "0", "0", "0", "0", "1", "1"]
-    assert "standard cells without taps, fill and decap: 10" in lines
-    assert "inserted buffers and inverters: 5 on 3 nets" in lines
+    assert "standard cells without taps, fill and decap: 11" in lines
+    assert "inserted buffers and inverters: 6 on 3 nets" in lines
 
     # the repair and hold buffers behind the register's inverter form one tree, named after the register
-    first = lines.index("inserted buffers and inverters: 5 on 3 nets") + 2
+    first = lines.index("inserted buffers and inverters: 6 on 3 nets") + 2
     assert lines[first].split() == ["3", "1", "u_core.state[0]"]
     assert lines[first + 1].split(";")[1].strip() == "repair 2, hold 1"
 
@@ -104,4 +105,4 @@ def test_test_control_trees(tmp_path):
     status, lines, errors = run(tmp_path, netlist(cells))
     assert status == 0, errors
     assert row(lines, "test control trees") == ["0", "0", "2", "0", "0", "0", "2"]
-    assert "standard cells without taps, fill and decap: 12" in lines
+    assert "standard cells without taps, fill and decap: 13" in lines
