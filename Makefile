@@ -55,7 +55,7 @@ INPUTS_place = constraints/$(1).func.sdc flow/checks.tcl flow/picture.tcl flow/c
 AFTER_place = $(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.log) && \
   python3 flow/cell_counts.py $(BUILD)/$(1)/place.v > $(BUILD)/$(1)/place.counts.txt &&
 
-TIMING_INPUTS = constraints/$(1).func.sdc flow/constraints.tcl flow/report.tcl
+TIMING_INPUTS = constraints/$(1).func.sdc flow/constraints.tcl flow/report.tcl flow/fanout_tree.tcl
 INPUTS_stitch = constraints/$(1).func.sdc flow/constraints.tcl flow/port_buffers.tcl
 OUTPUTS_stitch = $(BUILD)/$(1)/scan_chains.txt
 INPUTS_cts = $(TIMING_INPUTS)

@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/constraints.tcl
 source flow/report.tcl
+source flow/fanout_tree.tcl
 set_wire_rc -clock -layers $cts_wire_layers
 
 estimate_parasitics -placement
@@ -61,8 +62,10 @@ if {[llength $late]} {
 keep_port_buffers
 high_effort
 repair_design
+hold_fanout_nets 1
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
+hold_fanout_nets 0
 detailed_placement
 check_placement
 

@@ -26,8 +26,8 @@ proc fanout_groups {loads count span} {
     return [concat [fanout_groups $first $count $span] [fanout_groups $second $count $span]]
 }
 
-# A buffer per group, level by level towards the port, with its cells and the nets that they drive held. The
-# net from the port to the last level stays free for the repair, since it spans the die.
+# A buffer per group, level by level towards the port, with the buffers held. The net from the port to the last
+# level stays for the repair, since it spans the die.
 proc plan_fanout_tree {port cell count span} {
     set block [ord::get_db_block]
     set net [[$block findBTerm $port] getNet]
@@ -79,7 +79,21 @@ proc plan_fanout_tree {port cell count span} {
     }
     foreach buffer $held {
         set_dont_touch [get_cells [$buffer getName]]
-        set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
     }
     puts [format "%s: %d buffers in %d levels, %d loads left on the root" $port $buffers $levels [llength $loads]]
+}
+
+# The timing repair rebuffers the trees' nets, though no path runs through them, so it runs with them held. The
+# design repair still takes them, for the slew limit.
+proc hold_fanout_nets {hold} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(scan_en|test_mode)_tree\d+$} [$inst getName]]} {
+            set net [get_nets [[[$inst findITerm Y] getNet] getName]]
+            if {$hold} {
+                set_dont_touch $net
+            } else {
+                unset_dont_touch $net
+            }
+        }
+    }
 }

@@ -1,5 +1,6 @@
 source flow/open.tcl
 source flow/report.tcl
+source flow/fanout_tree.tcl
 set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
@@ -26,8 +27,10 @@ global_route -start_incremental
 keep_port_buffers
 high_effort
 repair_design
+hold_fanout_nets 1
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold_past $route_hold_margin $route_hold_beyond
+hold_fanout_nets 0
 detailed_placement
 global_route_checked $congestion -end_incremental
 check_placement

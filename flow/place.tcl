@@ -12,8 +12,8 @@ set_global_routing_layer_adjustment $place_min_layer-$place_max_layer 0.25
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Scan enable and test mode are held by case analysis in every sign-off mode, which still holds their nets to the
-# slew limit. Each gets a buffer tree planned from where its loads lie, and the tree is held, since the repairs
-# otherwise buffer these nets load by load and rebuffer them after the clock tree, though no path runs through them.
+# slew limit. Each gets a buffer tree planned from where its loads lie, since the repairs otherwise buffer these
+# nets load by load.
 # The top leaves them to the repair, since its loads lie around the partitions.
 if {[info exists place_fanout_buffer]} {
     source flow/fanout_tree.tcl
