@@ -22,7 +22,12 @@ repair_design -slew_margin $eco_slew_margin
 if {[info exists eco_hold_cells]} {
     unset_dont_use $eco_hold_cells
 }
+# The port buffers keep their size, since the hold repair otherwise slows a whole input for one register: the
+# head's vrd_ready buffer went from BUFx4f to BUFx2, and the top's path into that pin lost 18 ps of setup.
+set port_cells [get_cells -quiet port_buffer_*]
+set_dont_touch $port_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+unset_dont_touch $port_cells
 
 set locked {}
 dict for {name before} $start {
