@@ -129,8 +129,8 @@ margin 0:
 
 Timing repair at placement (52,942) and synthesis with 0.7 fF of wire per sink (flops hardly grew) were dropped.
 
-What remains
-------------
+What remained after release 1.0
+-------------------------------
 
 The column's largest inserted trees are now, by driver:
 
@@ -174,3 +174,197 @@ Since commit ``dd38754`` the own check holds the placed count to 1.5 times the c
 synthesized cells (240,000), as the specification's cell-count table gives it. The same layout then passes, at
 225,318 cells (230,199 in the B-stepping) in the release 1.0.1 run, and ``block_cells`` has left
 ``signoff/pending``. The growth in layout is unchanged by that and is the next job.
+
+Release 1.1
+-----------
+
+Release 1.1 takes the inserted cells down without a change to the RTL, the outline, the pins or the macros. Cells
+by origin in the final DEF, before at release 1.0.1 (``2d0b73e``) and after at the layout that the release 1.1
+run rebuilds (``python3 flow/cell_origins.py``, standard cells without taps, fill and decap):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Origin
+     - Column before
+     - Column after
+     - Head before
+     - Head after
+     - Top before
+     - Top after
+   * - synthesis
+     - 35,990
+     - 34,086
+     - 4,380
+     - 4,134
+     - 2,341
+     - 2,341
+   * - ties and port buffers
+     - 210
+     - 209
+     - 173
+     - 173
+     - 193
+     - 192
+   * - test control trees
+     - 0
+     - 579
+     - 0
+     - 169
+     - 0
+     - 0
+   * - design repair
+     - 4,263
+     - 4,111
+     - 904
+     - 788
+     - 3,297
+     - 3,480
+   * - timing repair
+     - 9,349
+     - 4,674
+     - 1,396
+     - 1,430
+     - 969
+     - 786
+   * - clock tree
+     - 659
+     - 708
+     - 112
+     - 104
+     - 133
+     - 118
+   * - hold
+     - 2,159
+     - 1,381
+     - 548
+     - 730
+     - 352
+     - 407
+   * - all
+     - 52,630
+     - 45,748
+     - 7,513
+     - 7,528
+     - 7,285
+     - 7,324
+
+The synthesis row falls because the repair rebuilds and resizes some of synthesis's gates under their own names.
+The column now holds 20.6% over its 37,944 synthesized cells, against 38.7% before.
+
+``scan_en``
+~~~~~~~~~~~
+
+``scan_en`` has no input delay in either mode, so no path runs through it, and the 757 timing-repair cells on it
+were rebuffering of an untimed net: with a planned tree in place the setup repair after the clock tree still put
+about 1,040 ``rebuffer`` cells below it, and none where the clock was ideal. Each partition now plants a buffer tree
+for ``scan_en`` and ``test_mode`` after global placement (``flow/fanout_tree.tcl``): the loads are cut in halves
+until each part has at most 24 loads within 40 um (16 within 30 um in the head), a ``BUFx12f`` drives each part,
+and so on level by level. The buffers are held, and their nets are held only while the timing repairs run, so
+that the design repair of every stage, the B-stepping ECO's too, still mends them for the slew limit. The worst
+tree net reads 75.4 ps at SS in the column and 65.8 ps in the head. A first version held the nets throughout, with
+up to 64 loads a buffer, and sign-off read 146 ps at 524 scan-enable pins of the column's clock gates.
+
+The flow keeps ``scan_en`` free in its one functional mode, which times the union of what the two sign-off modes
+time: the functional paths, and the chains' shift paths, whose hold is repaired at both corners. Their setup at
+840 ps costs no cells: after the tree stage's repair the worst scan input of the column has 84.6 ps of slack.
+
+Hold on the context registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold buffers behind the context ``mask`` and ``key`` registers were on scan inputs: of 2,375 hold cells in a
+column with the trees in place, about 2,000 stood on SI pins, 707 of them on ``mask`` and 488 on ``key``. The
+chains were stitched in bands by place alone, so that consecutive flops belonged to different contexts, whose
+clock gates' branches differ by up to 31 ps at the fast corner (``mask[30]`` of context 13 clocked at 137.6 ps
+feeding ``mask[59]`` of context 1 at 168.6 ps). The stitch now takes, within each band, the flops of one clock gate
+after each other (``flow/stitch.tcl``), and the column's hold cells at global route fell from 2,201 to 1,082 in
+the same flow. The route stage's hold margin then rose (below), which brought them to 1,381.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Before the repair after the clock tree, the column's failing paths are logic-bound: the largest groups run from
+``u_output.sp_out_valid`` and ``u_entry.read_select``/``queue_empty`` into the contexts' decision registers, with
+14 to 16 gates and 450 to 520 ps of logic, and lose another 22 to 30 ps of skew to the early context branches
+(``report_failing_paths`` on the tree stage). At normal effort the repair sized, rewrote and then buffered them,
+5,141 buffers in one round; at high effort it writes the late logic anew before it buffers, and in the kept
+layout the buffering round found nothing left to gain. The partitions' setup repairs now run at high effort.
+
+The count scatters with settings that should not matter to it, because the repair either closes after rewriting
+the logic or starts a buffering round. Column at global route, each variant from the one above it unless it says
+otherwise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Variant
+     - Column cells
+   * - release 1.0.1 flow
+     - 52,630
+   * - planned test-control trees (32 loads within 40 um, ``BUFx6f``), held
+     - 51,481
+   * - trees of 64 loads within 50 um on ``BUFx12f``, and setup repair that gives spare slack back for area
+     - 51,067
+   * - trees of 64 loads, the tree stage's setup margin at 0 instead of 10 ps
+     - 52,900
+   * - trees of 64 loads, high-effort setup repair
+     - 50,526
+   * - the same, and spare slack given back for area
+     - 46,414
+   * - the same as the high-effort row, and chains by clock gate
+     - 45,124
+   * - that, and spare slack given back for area
+     - 47,562
+   * - that without spare slack, the tree stage's setup margin at 5 ps
+     - 46,109
+   * - high effort and chains by clock gate with trees of 24 loads (nets free for the design repair) and the
+       route stage's hold margins below, final
+     - 45,748
+   * - the same with trees of 16 loads within 30 um, final
+     - 49,357
+   * - the same with trees of 32 loads within 40 um on ``BUFx16f``, final (hold +2.6 ps in the flow)
+     - 45,658
+
+Bounding the clock tree builder's skew at 10 or 15 ps instead of 30, on the spare-slack row, gave the same tree
+for both bounds and 51,351 cells against 51,067.
+
+Hold margin on global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With these changes the head's final report read +6.7 ps of hold against 15 ps estimated on the global routes, at
+``key_data[30]`` into ``u_intake.key_data_q[30]``, whose register is clocked 18 ps after the clock's mean
+arrival, to which the port's delay refers. The route stage now keeps 18 ps in the column and 20 ps in the head,
+and aims the ends that it mends 5 ps further: the head's final report then read +13.1 ps.
+
+SRAM write data
+~~~~~~~~~~~~~~~
+
+The write data group (1,365 cells) is now 691, all design repair and hold: the timing repair on it went with the
+high-effort repair. A register stage at each SRAM stack was weighed and not built. Moved to a register at the
+stack, the SRAM write would fall in the cycle of ``tp_ack``, when the issue stage can already send a probe to the
+same bank, so that a probe after the acknowledge could read the old word; the issue logic or the acknowledge would
+have to change. A copy of the lane registers, encoder and select at each stack keeps the timing exactly (256
+lane registers, both copies kept by synthesis, 12 runs of the bench passed, the placed column proved equal to the
+RTL), but it added 578 cells in synthesis and 1.08 um to the column's width at the same utilization, and at global
+route the column held 52,608 cells against 52,630: the write-data group fell to 820, and 240 new hold buffers
+stood before the SRAMs' 50 ps of hold. It was not taken.
+
+The top's channel hops
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hop nets between partitions carry 2.8 repair buffers each, not ten: the chains of 11 and 12 buffers are the
+600 um nets from ``u_col3``'s scan outputs to the block's ``scan_out`` pins. A plan of the 696 hop nets with
+``BUFx6f`` every 70 um of M4 (20.3 ohm and 0.189 fF per um at the platform's values, 65 ps at SS into a column's
+5.9 fF input, aimed under the B-stepping's 75 ps), placed on channel rows and held, gave 6,832 cells at global
+route against 7,285, and congestion fell from 2,542 edges over the adjusted capacity to 4. But the top's setup
+at global route went from +11.5 ps to -19.4 ps, at ``vrd_ready`` into ``u_head`` behind two hold buffers, and the
+global-route wires read up to 82.6 ps at the partitions' inputs against the plan's 65 ps. It was not taken. The
+top keeps the repair's buffers, and its count is within 1% of release 1.0.1's.
+
+Result
+~~~~~~
+
+The block holds 4 x 45,748 + 7,528 + 7,324 = 197,844 placed cells, against 225,318 in release 1.0.1 and the goal of
+205,000, and each column holds 45,748 against the goal of 47,500.
