@@ -40,3 +40,8 @@ proc high_effort {} {
 proc repair_hold_past {margin beyond} {
     repair_timing -hold -hold_margin $margin -hold_beyond $beyond
 }
+
+# hold repair of the ends under the margin alone, without the padding of ends that meet it narrowly
+proc repair_hold_misses {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
