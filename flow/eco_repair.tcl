@@ -26,7 +26,11 @@ if {[info exists eco_hold_cells]} {
 # head's vrd_ready buffer went from BUFx4f to BUFx2, and the top's path into that pin lost 18 ps of setup.
 set port_cells [get_cells -quiet port_buffer_*]
 set_dont_touch $port_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+if {[info exists eco_hold_missed_only] && $eco_hold_missed_only} {
+    repair_hold_misses $eco_hold_margin
+} else {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 unset_dont_touch $port_cells
 
 set locked {}
