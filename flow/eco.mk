@@ -39,11 +39,13 @@ $(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/eco.stamp ;
 eco-$(1): $(BUILD)/$(1)/eco.stamp
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call eco_stage,$(level),flow/eco.tcl,$(call TIMING_INPUTS,$(level)), \
-  cp $(ECO_BASE)/$(level)/final.spef $(BUILD)/$(level)/base.spef)))
-# The top's long channel wires read slower on sign-off's extraction, which puts a straight run's capacitance at its
-# far end, than on the flow's: repaired to 10% under the 75 ps limit on the flow's, the scan link from u_head to
-# u_col0 read 77.4 ps at sign-off. The top's ECO therefore starts from wires extracted as sign-off extracts them.
+# Long wires read slower on sign-off's extraction, which puts a straight run's capacitance at its far end, than on
+# the flow's: repaired to 10% under the 75 ps limit on the flow's, the top's scan link from u_head to u_col0 read
+# 77.4 ps at sign-off, and repaired to the limit, the column read up to 91 ps on seven pins. Every level's ECO
+# therefore starts from wires extracted as sign-off extracts them.
+$(foreach level,$(PARTITIONS),$(eval $(call eco_stage,$(level),flow/eco.tcl,$(call TIMING_INPUTS,$(level)) \
+  scripts/clock_parasitics.tcl, \
+  $(call clock_parasitics,$(ECO_BASE),$(level),,$(BUILD)/$(level)/base.spef,$(BUILD)/$(level)/base.extraction.log))))
 $(eval $(call eco_stage,$(TOP),flow/top/eco.tcl,$(ECO_TOP_INPUTS) scripts/clock_parasitics.tcl, \
   $(call clock_parasitics,$(ECO_BASE),$(TOP),$(PARTITIONS),$(BUILD)/$(TOP)/base.spef,$(BUILD)/$(TOP)/base.extraction.log)))
 endif
