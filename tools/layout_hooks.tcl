@@ -45,3 +45,11 @@ proc repair_hold_past {margin beyond} {
 proc repair_hold_misses {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Setup repair that only sizes cells, for an ECO that adds and moves as little as it can. Its price of area is
+# raised, since cell area counts for little there.
+proc repair_setup_by_sizing {margin} {
+    set_opt_config -area_per_period 20
+    repair_timing -setup -setup_margin $margin -sequence size
+    set_opt_config -area_per_period 1.2
+}
