@@ -18,7 +18,22 @@ remove_fillers
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min_layer-$route_max_layer
 global_route -start_incremental
 keep_port_buffers
+if {[info exists eco_slew_dont_use]} {
+    set_dont_use $eco_slew_dont_use
+}
 repair_design -slew_margin $eco_slew_margin
+if {[info exists eco_slew_dont_use]} {
+    unset_dont_use $eco_slew_dont_use
+}
+# The functional mode holds test mode at 0, which the partitions' ECO leaves free for the slew repair, so the
+# setup repair holds it again.
+if {[info exists eco_setup_margin]} {
+    set_case_analysis 0 [get_ports test_mode]
+    report_corners sized_from
+    repair_setup_by_sizing $eco_setup_margin
+    report_corners sized
+    unset_case_analysis [get_ports test_mode]
+}
 if {[info exists eco_hold_cells]} {
     unset_dont_use $eco_hold_cells
 }
