@@ -16,6 +16,8 @@ export FLOW_HOME VT THREADS
 export BUILD_ROOT = $(BUILD)
 
 include tools/flow.mk
+# flat timing and the extraction as sign-off extracts, which the B-stepping's views take
+include tools/timing.mk
 
 STAMP := python3 flow/stamp.py
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -64,13 +66,21 @@ OUTPUTS_groute = $(BUILD)/$(1)/groute.congestion.rpt
 INPUTS_route = $(TIMING_INPUTS) flow/route_checks.tcl flow/route_and_fill.tcl
 OUTPUTS_route = $(BUILD)/$(1)/route.drc.rpt
 
-# the final stage writes the layout for sign-off, then each corner's timing view, the GDS and a picture
+# the final stage writes the layout for sign-off, then each corner's timing view, the GDS and a picture. The
+# B-stepping's views are timed on the wires as sign-off extracts them, since the top's sign-off takes a view's
+# minimum period for the partition's: after a one-round ECO the flow's extraction read the column's worst path at
+# -0.2 ps where sign-off read +10.0 ps (minimum period 840.25 ps), and after the two rounds it reads +15.0 ps where
+# the extraction as sign-off's reads +24.5 ps. The A-stepping's views stay on the flow's extraction, which read the
+# column's worst path within 2.3 ps of sign-off (+32.3 against +34.6 ps), so that its layouts stay as they are.
 INPUTS_final = $(TIMING_INPUTS) $(BUILD)/$(1)/scan_chains.txt flow/chains.tcl flow/views.tcl flow/stream.py \
-  flow/picture.tcl flow/cell_counts.py
+  flow/picture.tcl flow/cell_counts.py $(if $(filter b,$(STEPPING)),scripts/clock_parasitics.tcl)
 OUTPUTS_final = $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1)_final.png $(BUILD)/$(1)/views/$(1).lef \
   $(BUILD)/$(1)/views/$(1).v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib \
   $(BUILD)/$(1)/views/$(1)_$(corner).spef)
-AFTER_final = $(foreach corner,$(VIEW_CORNERS),STAGE=views FROM=final CORNERS=$(corner) \
+AFTER_final = $(if $(filter b,$(STEPPING)),$(call clock_parasitics,$(BUILD),$(1),,$(BUILD)/$(1)/views/signoff.spef, \
+    $(BUILD)/$(1)/views.extraction.log) &&) \
+  $(foreach corner,$(VIEW_CORNERS),STAGE=views FROM=final CORNERS=$(corner) \
+    $(if $(filter b,$(STEPPING)),VIEW_SPEF=$(BUILD)/$(1)/views/signoff.spef) \
     $(call layout,$(1),flow/views.tcl,$(BUILD)/$(1)/views.$(corner).log) &&) \
   $(call stream,$(1),flow/stream.py,$(BUILD)/$(1)/stream.log) && \
   FROM=final $(call picture,$(1),flow/picture.tcl,$(BUILD)/$(1)/picture.final.log) && \

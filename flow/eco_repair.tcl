@@ -1,5 +1,5 @@
-# the A-stepping's routed wires as extracted
-read_spef $build/base.spef
+# the routed wires of the start as sign-off extracts them: the A-stepping's, or the first round's
+read_spef $build/$::env(FROM).spef
 report_corners base
 report_check_types -max_slew -violators -digits 1
 
@@ -21,7 +21,13 @@ keep_port_buffers
 if {[info exists eco_slew_dont_use]} {
     set_dont_use $eco_slew_dont_use
 }
-repair_design -slew_margin $eco_slew_margin
+# The second round reads its start's own wires, so it may keep a smaller margin than the first, which covers the
+# wires that its repairs have yet to get.
+set slew_margin $eco_slew_margin
+if {$::env(FROM) ne "base" && [info exists eco_second_slew_margin]} {
+    set slew_margin $eco_second_slew_margin
+}
+repair_design -slew_margin $slew_margin
 if {[info exists eco_slew_dont_use]} {
     unset_dont_use $eco_slew_dont_use
 }
@@ -96,7 +102,10 @@ source flow/save.tcl
 source flow/route_checks.tcl
 
 # the B-stepping's timing on the extracted result
+# the timer keeps the start's parasitics until a written extraction is read back
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$::env(STAGE).flow.spef
+read_spef $build/$::env(STAGE).flow.spef
 report_corners eco
 report_check_types -max_slew -max_capacitance -violators -digits 1
 report_design_area

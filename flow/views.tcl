@@ -5,8 +5,13 @@ set views $build/views
 
 # Each view is written in a session of its own corner, since with several loaded every view takes the slow
 # clock-to-output. The constraints leave out the input drivers, which would add their delay to every arc.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${level}_$corner.spef
+# the flow's extraction, or the one that VIEW_SPEF names (the B-stepping's, as sign-off extracts)
+if {[info exists ::env(VIEW_SPEF)]} {
+    file copy -force $::env(VIEW_SPEF) $views/${level}_$corner.spef
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $views/${level}_$corner.spef
+}
 read_spef $views/${level}_$corner.spef
 
 set source [open constraints/$level.func.sdc]

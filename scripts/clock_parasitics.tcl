@@ -3,7 +3,12 @@ source flow/libraries.tcl
 set build $::env(BUILD)
 set level $::env(LEVEL)
 set spef $::env(SPEF)
-set layout $build/$level/final.def
+# the level's final layout, or the DEF that DEF names (the B-stepping's ECO reads its first round's result)
+if {[info exists ::env(DEF)]} {
+    set layout $::env(DEF)
+} else {
+    set layout $build/$level/final.def
+}
 file mkdir [file dirname $spef]
 
 # platform cells and macros, and at the top each partition's abstract
