@@ -4,8 +4,10 @@ Ormara-ACL design review
 The plan was checked against the block's requirements before design work
 began, by working concrete cases through it and recomputing its budgets.
 Each finding below is a fault shown by a failing case, with the fix now in
-the design and the test or run that covers it. The last two rows are risks
-that no failing case has shown yet. Model tests are the pytest suite in
+the design and the test or run that covers it. R10 was found when a later
+change to the column's SRAM write path was reviewed in the same way, and
+that change was not built. The last two rows are risks that no failing
+case has shown yet. Model tests are the pytest suite in
 ``tests/model``, and ``test=NAME`` is a run of the top-level testbench. In
 every testbench run the bench asserts that no handshake completes while a
 synchronized reset is asserted.
@@ -130,6 +132,38 @@ synchronized reset is asserted.
      - ``make xcheck`` (four-state reset simulation), ``test=update`` (entries
        rewritten)
      - pass: make xcheck finds no unknown control output; test=update passes
+   * - R10
+     - A register stage at each SRAM stack of the column, on the write
+       data, write enable, write address and ``sweep_active``, would bring
+       every table write to the SRAM one cycle later. The lane-3 write of
+       rule 42's entry (``tp_addr`` 0x0F77, bank 3, word 0xDD of
+       ``u_col2``) is granted in a cycle without a probe on bank 3, and
+       ``tp_ack`` is driven in the next cycle. Bank 3 is not withheld in
+       that cycle, so the issue stage can send a probe to it in the cycle
+       of ``tp_ack``, in which the delayed write holds the macro's port.
+       With the present address select the new entry is written into that
+       probe's word (0xD0, for example) and word 0xDD keeps the old entry,
+       and a probe of word 0xDD itself reads an undefined word. The
+       acknowledge no longer follows the write into the memory. Under
+       ``test=starve`` this happens at every entry write, because the
+       probes held back by the withheld bank issue in that cycle. A probe
+       issued one cycle after ``tp_ack`` reads the new word. Writes during
+       the sweep and writes cut by either reset do not fail, since the
+       sweep holds back every table access and a write cut by the core
+       reset lands inside that reset, before the sweep clears the memory.
+     - high
+     - None built. A delayed write would need its bank withheld from issue
+       in the cycle after each entry write is granted, so that such a write
+       takes one issue cycle of its bank, and ``tp_ack`` delayed by one
+       cycle so that it still follows the write. The select at each stack
+       would also have to use the delayed ``sweep_active`` and write
+       enable.
+     - review of the column RTL. ``test=starve`` and ``test=update`` would
+       cover a built stage.
+     - not built: a copy of the write lanes at each stack, which keeps the
+       present timing, added 578 cells in synthesis and gave 52,608 cells
+       at global route against 52,630 (runs/cells.rst), so neither was
+       taken. The column holds 45,748 placed cells without them.
    * - Risk
      - The SRAM inputs need about 50 ps of hold at every corner.
      - not rated
