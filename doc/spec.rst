@@ -620,22 +620,22 @@ the placed count of the block is held to 1.5 times the corrected plan
      - 24,000 at 16 contexts
      - 38,400 at 20 contexts
      - 37,944 at 20 with shared walks (29,503 at 16, 23,730 at 11)
-     - 52,630
+     - 45,748 (46,526 in the B-stepping)
    * - ``acl_head``
      - 19,000
      - 4,500
      - 4,417
-     - 7,513
+     - 7,528 (7,569)
    * - ``ormara_acl``, own logic
      - 10,000
      - 2,400
      - 2,346
-     - 7,285
+     - 7,324 (7,471)
    * - block, four columns
      - 125,000
      - 160,000
      - 158,539
-     - 225,318 (230,199 in the B-stepping)
+     - 197,844 (201,144 in the B-stepping)
 
 The head is far below its estimate because its hash logic forms only the
 partial CRC bits that the Bloom screens use (eight bits of each source
@@ -644,9 +644,10 @@ only the AXI4-Lite slave, the table master and the result return.
 Synthesized counts are cells before scan, clock tree and repair buffers
 (register keeping on, RVT and LVT at the slow corner). Placed counts are the
 routed standard cells without taps, fill and decap, from the layout of
-release 1.0, which release 1.0.1 keeps. Layout adds repair buffers, hold
-buffers and the clock tree, 39% in the column (runs/cells.rst). The top's placed cells
-are mostly the repeaters of its channel hops.
+release 1.1. Layout adds repair buffers, hold buffers, the clock tree and the
+trees of scan enable and test mode, 21% in the column (39% in release 1.0.1,
+runs/cells.rst). The top's placed cells are mostly the repeaters of its
+channel hops.
 
 Partition areas
 ~~~~~~~~~~~~~~~

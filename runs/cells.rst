@@ -343,13 +343,15 @@ SRAM write data
 
 The write data group (1,365 cells) is now 691, all design repair and hold: the timing repair on it went with the
 high-effort repair. A register stage at each SRAM stack was weighed and not built. Moved to a register at the
-stack, the SRAM write would fall in the cycle of ``tp_ack``, when the issue stage can already send a probe to the
-same bank, so that a probe after the acknowledge could read the old word; the issue logic or the acknowledge would
-have to change. A copy of the lane registers, encoder and select at each stack keeps the timing exactly (256
-lane registers, both copies kept by synthesis, 12 runs of the bench passed, the placed column proved equal to the
-RTL), but it added 578 cells in synthesis and 1.08 um to the column's width at the same utilization, and at global
-route the column held 52,608 cells against 52,630: the write-data group fell to 820, and 240 new hold buffers
-stood before the SRAMs' 50 ps of hold. It was not taken.
+stack, the SRAM write would fall in the cycle of ``tp_ack``, in which the issue stage can already send a probe to
+the same bank, so the probe and the write would meet at the macro's port and the acknowledge would no longer follow
+the write into the memory. The bank would have to be withheld for one more cycle and ``tp_ack`` delayed
+(doc/design_review.rst, R10, which also works through a write during the sweep and a reset in mid-write). A copy of
+the lane registers, encoder and select at each stack keeps the timing exactly (256 lane registers, both copies kept
+by synthesis, 12 runs of the bench passed, the placed column proved equal to the RTL), but it added 578 cells in
+synthesis and 1.08 um to the column's width at the same utilization, and at global route the column held 52,608
+cells against 52,630: the write-data group fell to 820, and 240 new hold buffers stood before the SRAMs' 50 ps of
+hold. It was not taken.
 
 The top's channel hops
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -367,4 +369,68 @@ Result
 ~~~~~~
 
 The block holds 4 x 45,748 + 7,528 + 7,324 = 197,844 placed cells, against 225,318 in release 1.0.1 and the goal of
-205,000, and each column holds 45,748 against the goal of 47,500.
+205,000, and each column holds 45,748 against the goal of 47,500. The B-stepping's ECO, redone on these layouts
+(runs/b-stepping.rst), adds 778 cells to each column, 41 to the head and 147 to the top: 4 x 46,526 + 7,569 + 7,471
+= 201,144 placed cells, each column within 47,500 and the block within 205,000.
+
+Release 1.0.1 against release 1.1, from the record runs of each (runs/release-1.0.1.rst, runs/release-1.1.rst).
+Cells are placed standard cells without taps, fill and decap (``scripts/check_targets.py``); area and power are
+sign-off's ``cell_area_um2`` and ``power_mw`` at the workload, the top's power with its partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level
+     - Cells, 1.0.1
+     - Cells, 1.1
+     - Area, 1.0.1 (um2)
+     - Area, 1.1 (um2)
+     - Power, 1.0.1 (mW)
+     - Power, 1.1 (mW)
+   * - ``acl_column``
+     - 52,630
+     - 45,748
+     - 9,247.0
+     - 9,050.4
+     - 33.19
+     - 33.17
+   * - ``acl_column_b``
+     - 53,811
+     - 46,526
+     - 9,337.3
+     - 9,114.1
+     - 33.20
+     - 33.18
+   * - ``acl_head``
+     - 7,513
+     - 7,528
+     - 1,169.7
+     - 1,208.4
+     - 59.92
+     - 59.92
+   * - ``acl_head_b``
+     - 7,645
+     - 7,569
+     - 1,180.4
+     - 1,211.5
+     - 59.93
+     - 59.92
+   * - ``ormara_acl``
+     - 7,285
+     - 7,324
+     - 914.2
+     - 1,000.1
+     - 194.30
+     - 194.16
+   * - ``ormara_acl_b``
+     - 7,310
+     - 7,471
+     - 915.6
+     - 1,010.6
+     - 194.33
+     - 194.19
+
+The column's cell area fell by 2.1% with its 6,882 fewer cells, most of them small repair buffers, and its power
+at the workload by 0.02 mW, since the SRAMs take 25.3 mW of its 33.2. The head's area grew by 3.3% with the
+planned test-control tree and the route stage's larger hold margin, and its power stayed the same to 0.01 mW.
