@@ -108,3 +108,96 @@ report reads the false paths through the test-mode mux described above.
 
 The top's transition repair to 67.5 ps (10% under the 75 ps limit) took its setup from +20.1 ps to +4.6 ps at the
 ECO's own report, on the flow's estimate of the new wires. The sign-off runs of all three levels are in runs/README.rst.
+
+Two rounds on extracted wires
+-----------------------------
+
+``make b-final`` and ``make b-targets`` at commit ``c66cd4d`` on the A-stepping layouts of the cell-count work
+(runs/cells.rst), with sign-off's slack and electrical checks (``signoff run signoff/LEVEL_b.toml --only
+slack,electrical``) on each result. Every level's ECO starts from the A-stepping's routed wires extracted as
+sign-off extracts them (``scripts/clock_parasitics.tcl``), and the partitions' setup is won back by sizing alone
+after the transition repair.
+
+One round was not enough. With the transition repair 15% under the limit at the top and 5% in the column, sign-off
+passed the head but failed the top, on two counts:
+
+- Transition: one net, from ``u_col2/sp_out_data[13]`` to ``load_slew20376``, read 80.0 and 80.6 ps against 75.
+  Its route kept its length (38.4 um, 38.5 after), but its coupling capacitance rose from 2.8 to 6.6 fF: the
+  round's incremental route had laid rerouted wires beside it. The extraction as sign-off's, run on the ECO's own
+  result, reads the same 8.68 fF as sign-off, so the cause is in the layout, not in the extraction.
+- Minimum period: sign-off took 840.25 ps for each column's clock pin from the column's view, against the 840 ps
+  period. The view is timed by ``write_timing_model``, which read the column's worst path (a context's
+  ``ready_bank`` register into an SRAM's address) at -0.2 ps on the flow's extraction, where the column's own
+  sign-off read +10.0 ps.
+
+The ECO now runs twice (``flow/eco.mk``). The second round starts from the first round's routed result, extracted
+as sign-off extracts it, and repairs transition, setup by sizing, and hold again on those wires; its repairs are
+few, so its own reroute disturbs little. The B-stepping's partition views are timed on the same extraction. The
+ECO's closing report now reads its extraction back: until a written SPEF is read again the timer kept the start's
+parasitics, so the report after routing had shown the start's timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Level
+     - Changed cells, first round
+     - Changed cells, second round
+     - Cells added, moved, resized in all (``scripts/check_eco.py``)
+   * - ``acl_column``
+     - 897
+     - 77
+     - 778, 3, 187 (1.71% of 45,748)
+   * - ``acl_head``
+     - 60
+     - 20
+     - 41, 0, 15 (0.54% of 7,528)
+   * - ``ormara_acl``
+     - 174
+     - 18
+     - 147, 2, 35 (2.03% of 7,324)
+
+The top's margins were chosen on these runs (sign-off's worst transition at the top, and the share of changed
+cells):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top's transition margins, first and second round
+     - Share
+     - Worst at sign-off
+     - Sign-off slack and electrical
+   * - 15%, one round
+     - 2.83%
+     - 80.6 ps
+     - fail (and the minimum period above)
+   * - 15% and 15%
+     - 3.15%
+     - not read
+     - pass (+21.6 ps setup, +11.3 ps hold); share over 3%
+   * - 15% and 5%
+     - 2.79%
+     - 70.3 ps
+     - pass (+21.2 ps setup, +11.1 ps hold)
+   * - 10% and 5%, kept
+     - 2.03%
+     - 73.0 ps
+     - pass (+21.8 ps setup, +11.3 ps hold)
+
+Sign-off's slack and electrical checks then passed at every level: ``acl_column_b`` +21.5 ps setup and +9.8 ps
+hold, ``acl_head_b`` +53.7 and +13.3 ps, ``ormara_acl_b`` +21.8 and +11.3 ps. The column's setup had read +9.97 ps
+after one round, against the release 1.0.1 floor of 10 ps. ``make b-targets``: every level within its 3%, no macro
+moved, hold buffers 1.67% (column), 5.28% (head) and 3.52% (top) of the cell area against 10%, no SLVT cell, the
+block's 4 x 46,526 + 7,569 + 7,471 = 201,144 placed cells, flat timing +13.6 ps setup at SS and +9.8 ps hold at FF,
+and every scan chain shifts through.
+
+Attempts before the two rounds, each a full ECO of the column with sign-off's checks, show why the column's margins
+are 5% and BUFx3 and up:
+
+- Start from the flow's extraction at the limit: sign-off read up to 91 ps on seven pins; 10% under the limit,
+  96 ps on three pins and setup -26 ps; 20% under it, the ECO changed 4.5% of the cells against 3%.
+- Start from the extraction as sign-off's, at the limit: 18 pins up to 85 ps.
+- 5% under the limit without BUFx2: transition passed, setup +0.8 ps; setup won back by sizing to 15 ps gave
+  +9.97 ps, to 25 ps broke the transition limit again on 75 pins (up to 114 ps), and output drivers raised to x4
+  broke it on 68.
