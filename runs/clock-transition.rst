@@ -148,3 +148,40 @@ flow's own report.
 The release therefore keeps the release trees, whose misses are 0.8 ps and 1.8 ps. Closing the top needs room at
 that crossing, or a top tree that the setup repair does not move, before the column's latency can change.
 
+
+Release 1.1
+-----------
+
+The layouts of release 1.1 (runs/cells.rst) keep the same tree builder and settings. In the record run
+(runs/release-1.1.rst) the head and the top pass, and the column misses at the same kind of pin, a far leaf input of
+the root beside a context's clock gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Level
+     - Release 1.0.1
+     - Release 1.1, A-stepping
+     - Release 1.1, B-stepping
+   * - ``acl_column``
+     - 60.8 ps, 2 pins
+     - 64.2 ps, 1 pin
+     - 65.7 ps, 2 pins
+   * - ``acl_head``
+     - 49.3 ps
+     - 46.0 ps
+     - 45.7 ps
+   * - ``ormara_acl``
+     - 61.8 ps, 5 pins (59.1 ps in B)
+     - 57.4 ps
+     - 58.5 ps
+
+::
+
+    FAIL clock transition acl_column A slow: 64.2 ps at clkbuf_leaf_5__12562_/A on clknet_0__12562_, 1 pins over 60 ps
+    FAIL clock transition acl_column B slow: 65.7 ps at clkbuf_leaf_5__12562_/A on clknet_0__12562_, 2 pins over 60 ps
+
+The top passes without a change to its tree's settings. Its mean clock arrival at SS is 444.4 ps against 426.7 ps
+in release 1.0.1, and the column's 233.4 ps against 237.7 ps. A mended column whose latency grows would still need
+the top's tree rebuilt on it. The mending of the gated roots was not tried on the release 1.1 layouts.
