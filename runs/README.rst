@@ -401,3 +401,113 @@ beside this file give cause, fix and figures of the runs that decided something.
      - n/a
      - n/a
      - n/a
+   * - B-stepping ECO, one round (slack and electrical)
+     - 24117ed
+     - ormara_acl
+     - sign-off slack and electrical, FAIL transition 80.6 ps and minimum period
+     - not read
+     - 0
+     - not read
+     - 0
+     - n/a
+     - n/a
+   * - B-stepping ECO, two rounds (slack and electrical)
+     - c66cd4d
+     - acl_column
+     - sign-off slack and electrical, PASS
+     - +21.5
+     - 0
+     - +9.8
+     - 0
+     - n/a
+     - 9,114
+   * - B-stepping ECO, two rounds (slack and electrical)
+     - c66cd4d
+     - acl_head
+     - sign-off slack and electrical, PASS
+     - +53.7
+     - 0
+     - +13.3
+     - 0
+     - n/a
+     - 1,211
+   * - B-stepping ECO, two rounds (slack and electrical)
+     - c66cd4d
+     - ormara_acl
+     - sign-off slack and electrical, PASS
+     - +21.8
+     - 0
+     - +11.3
+     - 0
+     - n/a
+     - 1,011
+   * - release 1.1 sign-off (record)
+     - c66cd4d
+     - acl_column
+     - sign-off, PASS
+     - +34.6
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 9,050
+   * - release 1.1 sign-off (record)
+     - c66cd4d
+     - acl_head
+     - sign-off, PASS
+     - +57.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 1,208
+   * - release 1.1 sign-off (record)
+     - c66cd4d
+     - ormara_acl
+     - sign-off, PASS
+     - +20.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 1,000
+   * - release 1.1 sign-off, B-stepping (record)
+     - c66cd4d
+     - acl_column
+     - sign-off, PASS
+     - +21.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 9,114
+   * - release 1.1 sign-off, B-stepping (record)
+     - c66cd4d
+     - acl_head
+     - sign-off, PASS
+     - +53.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 1,211
+   * - release 1.1 sign-off, B-stepping (record)
+     - c66cd4d
+     - ormara_acl
+     - sign-off, PASS
+     - +21.8
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 1,011
+   * - release 1.1 flat-timing
+     - c66cd4d
+     - block
+     - flat timing, both steppings
+     - +24.4 (B +13.6)
+     - 0
+     - +11.8 (B +9.8)
+     - n/a
+     - n/a
+     - n/a
