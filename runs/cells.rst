@@ -434,3 +434,10 @@ sign-off's ``cell_area_um2`` and ``power_mw`` at the workload, the top's power w
 The column's cell area fell by 2.1% with its 6,882 fewer cells, most of them small repair buffers, and its power
 at the workload by 0.02 mW, since the SRAMs take 25.3 mW of its 33.2. The head's area grew by 3.3% with the
 planned test-control tree and the route stage's larger hold margin, and its power stayed the same to 0.01 mW.
+
+The top's cell area rose by 9.4% at almost the same count. Compared by origin with release 1.0.1's top, rebuilt
+from its commit (``make final-ormara_acl`` in a clean clone of ``2d0b73e``, which gave its 7,285 cells and
+914.2 um2 again), the design repair on the global routes, now at high effort at every level
+(``flow/groute.tcl``), drives the channel hops with 432 more ``BUFx12f`` and 93 more ``BUFx6f`` against 407
+fewer ``BUFx3``, ``BUFx4`` and ``BUFx5``, 91 um2 in all, while timing repair and the clock tree lost 12 um2 and
+the hold buffers gained 4 um2. The top's power at the workload stayed within 0.2 mW, almost all of it the SRAMs'.
