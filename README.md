@@ -12,72 +12,81 @@ two cycles (595 Mpps) while no key needs more than four probes in a column.
 
 ## Targets
 
-Release 1.0.1 is commit `2d0b73e`. It keeps the layouts of release 1.0 byte for byte in both steppings, with the
-top's B-stepping ECO of `6e7234a`, and holds the own cell-count check to the corrected plan. The figures below
-come from one `make signoff RECORD=1` run from a clean checkout of `2d0b73e` (runs/release-1.0.1.rst), which
-gave release 1.0's figures to the digit, unless the row names another run. Later commits change documents, run
-records and `make signoff`'s options only.
+Release 1.1 is commit `c66cd4d`. It keeps release 1.0.1's RTL, clock, outline, pins and macros, and cuts the cells
+that layout adds to the column from 14,686 to 7,804 (52,630 to 45,748 placed cells, runs/cells.rst), with the
+B-stepping's ECO redone on the new layouts in two rounds (runs/b-stepping.rst). The figures below come from one
+`make signoff RECORD=1` run from a clean checkout of that commit (runs/release-1.1.rst), unless the row names
+another run. The release 1.0.1 column holds the figures of its own record run (commit `2d0b73e`,
+runs/release-1.0.1.rst). Slacks are sign-off's, at the worst corner. Later commits change documents and run
+records only.
 
-| Target | Specification | Measured | Run | Status |
-|---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 25 ps) | 0.840 ns | column +35.9 ps, head +48.1 ps, top +15.7 ps; flat +5.2 ps | release sign-off; `make flat-timing` | met |
-| Hold at SS and FF (5 ps) | no negative slack | column +11.6 ps, head +12.2 ps, top +7.7 ps; flat +11.6 ps | release sign-off; `make flat-timing` | met |
-| Skew between `clk` and `clk_axi` ports | 30 ps, in both directions (interface specification) | added to the uncertainty between the clocks (55 ps setup, 35 ps hold) | sign-off timing of the top | met |
-| Sustained throughput | 595 Mpps | 823.7 Mpps (`test=workload`) | bench | met in simulation |
-| Worst case, four probes in each of three columns | 595 Mpps | 596.6 Mpps (`test=worst`, 1,000 keys ten times) | bench; runs/contexts.rst | met in simulation |
-| One flow, four probes on one bank of a column | 595 Mpps | 1,091 Mpps (`test=flow`; 1,007 for two keys alternating) | bench; runs/review-2.rst | met in simulation |
-| Ordinary traffic | recorded | 783.7 Mpps | bench | recorded |
-| Port budgets | key 340 ps, verdict 420 ps, AXI4-Lite 760 ps | held by the SDC; sign-off's sdc and slack checks pass | release sign-off | met |
-| Max transition, data | 100 ps (75 ps in the B-stepping) | sign-off's electrical check passes at every level | release sign-off | met |
-| Max transition, clock | 60 ps at every pin of every clock net, SS | column 60.8 ps (2 pins), head 49.3 ps, top 61.8 ps (5 pins); at registers, typical corner: column 38.0, head 32.9, top 48.2 ps | `make clock-transition`; sign-off's `clock_slew_ps`; runs/clock-transition.rst | missed by 0.8 and 1.8 ps |
-| SLVT share | at most 35% of cells | 0% at every level | `scripts/check_targets.py` | met |
-| Hold buffers | under 8% of cell area (10% after the ECO) | column 1.78%, head 4.02%, top 2.91% | `scripts/check_targets.py` | met |
-| Utilization | column 54%, head 52% | 53.9% and 51.5% at the floorplan | `scripts/check_floorplan.py` | met at the floorplan |
-| Outline | column 25,400 um2, head 13,450 um2, top's box 215,000 um2 | 25,314, 13,374 and 209,500 um2 (534.4 x 392.0 um) | sign-off's goals | met |
-| Channels between partitions | at most 12 um | 11.61 to 11.88 um, every pair of neighbours | `scripts/check_floorplan.py` | met |
-| Routing layers | partitions M6, top M7 | M6 and M7 | sign-off routing; `scripts/check_floorplan.py` | met |
-| L outline | north-east quarter left free, no pins on notch edges | nothing east of x 267.2 um and north of y 196.0 um | `scripts/check_floorplan.py` | met |
-| Static IR drop | 1.0% per partition, 2.0% top | column 0.30%, head 0.26%, top 1.21% | release sign-off (SRAM power as specified: estimates) | met |
-| DRC and LVS | no error beyond a stock block's | no DRC error beyond a stock block's at any level in either stepping, LVS clean | release sign-off | met |
-| Scan | full scan, eight chains per level joined at the top | 6,298 to 6,304 flops a chain through the top in both steppings; every bit and inversion right | `make scan-shift` | met |
-| Reset behaviour | no unknown control output after either reset | none | `make xcheck` | met |
-| Coverage and mutants | 90% lines and branches; 26/30 and 14/20 | 100% lines, 98.5% branches or more; column 30/30 and 20/20, head 28/30 and 18/20, top 28/30 and 18/20 | release sign-off; runs/coverage-mutants.rst | met |
-| Cells | about 125,000 placed (first estimate); corrected plan 160,000 synthesized, since the column needs 20 contexts for 595 Mpps in the worst case; placed count at most 1.5 times the plan | 158,539 synthesized, 225,318 placed (230,199 in the B-stepping), 28 SRAMs: 1.41 times the corrected plan and 1.80 times the first estimate | `scripts/check_targets.py`; doc/spec.rst (Cell counts); runs/cells.rst | met against the corrected plan |
-| B-stepping: hold uncertainty 10 ps, data transition 75 ps | setup met, every other limit as above | column +37.5 / +9.0, head +47.1 / +11.5 ps, top +15.7 / +3.5 ps setup / hold; flat +5.7 / +8.4 ps | release sign-off of `signoff/LEVEL_b.toml`; `make flat-timing`; runs/b-stepping.rst | met; SIGNOFF PASS at every level |
-| B-stepping: cells added or moved | at most 3% of a level's cells | column 2.24%, head 1.76%, top 0.34%; no macro moved | `scripts/check_eco.py`; runs/b-stepping.rst | met |
-| B-stepping: hold buffers, SLVT | under 10%, at most 35% | column 2.72%, head 4.83%, top 2.90%; no SLVT | `scripts/check_targets.py --hold-limit 10` | met |
+| Target | Specification | Release 1.1 | Release 1.0.1 | Run | Status |
+|---|---|---|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C, 5% OCV, 25 ps) | 0.840 ns | column +34.6, head +57.5, top +20.4 ps; flat +24.4 ps | column +35.9, head +48.1, top +15.7 ps; flat +5.2 ps | release sign-off; `make flat-timing` | met |
+| Hold at SS and FF (5 ps) | no negative slack | column +12.7, head +12.7, top +8.8 ps; flat +11.8 ps | column +11.6, head +12.2, top +7.7 ps; flat +11.6 ps | release sign-off; `make flat-timing` | met |
+| Skew between `clk` and `clk_axi` ports | 30 ps, in both directions (interface specification) | added to the uncertainty between the clocks (55 ps setup, 35 ps hold) | the same | sign-off timing of the top | met |
+| Sustained throughput | 595 Mpps | 823.7 Mpps (`test=workload`) | the same (RTL unchanged) | bench | met in simulation |
+| Worst case, four probes in each of three columns | 595 Mpps | 596.6 Mpps (`test=worst`, 1,000 keys ten times) | the same | bench; runs/contexts.rst | met in simulation |
+| One flow, four probes on one bank of a column | 595 Mpps | 1,091 Mpps (`test=flow`; 1,007 for two keys alternating) | the same | bench; runs/review-2.rst | met in simulation |
+| Ordinary traffic | recorded | 783.7 Mpps | the same | bench | recorded |
+| Port budgets | key 340 ps, verdict 420 ps, AXI4-Lite 760 ps | held by the SDC; sign-off's sdc and slack checks pass | the same | release sign-off | met |
+| Placed standard cells (no taps, fill or decap) | about 125,000 (first estimate); corrected plan 160,000 synthesized, since the column needs 20 contexts for 595 Mpps in the worst case; placed count at most 1.5 times the plan | column 45,748, head 7,528, top 7,324; block 197,844 (201,144 in the B-stepping): 1.24 times the corrected plan and 1.58 times the first estimate | column 52,630, head 7,513, top 7,285; block 225,318 (230,199) | `scripts/check_targets.py`; runs/cells.rst | met against the corrected plan |
+| Standard-cell area | recorded | column 9,050, head 1,208, top 1,000 um2 | column 9,247, head 1,170, top 914 um2 | sign-off's `cell_area_um2` | recorded |
+| Power at the workload (SRAM power as specified) | recorded | column 33.2, head 59.9 mW; block 194.2 mW | column 33.2, head 59.9 mW; block 194.3 mW | sign-off's `power_mw` | recorded |
+| Max transition, data | 100 ps (75 ps in the B-stepping) | sign-off's electrical check passes at every level in both steppings | the same | release sign-off | met |
+| Max transition, clock | 60 ps at every pin of every clock net, SS | column 64.2 ps (1 pin), head 46.0 ps, top 57.4 ps | column 60.8 ps (2 pins), head 49.3 ps, top 61.8 ps (5 pins) | `make clock-transition`; runs/clock-transition.rst | missed in the column |
+| SLVT share | at most 35% of cells | 0% at every level | 0% | `scripts/check_targets.py` | met |
+| Hold buffers | under 8% of cell area (10% after the ECO) | column 1.18%, head 5.06%, top 3.05% | column 1.78%, head 4.02%, top 2.91% | `scripts/check_targets.py` | met |
+| Utilization | column 54%, head 52% | 54.7% and 51.9% at the floorplan | 53.9% and 51.5% | `scripts/check_floorplan.py` | met at the floorplan |
+| Outline | column 25,400 um2, head 13,450 um2, top's box 215,000 um2 | 25,314, 13,374 and 209,500 um2 (534.4 x 392.0 um) | the same | sign-off's goals | met |
+| Channels between partitions | at most 12 um | 11.61 to 11.88 um, every pair of neighbours | the same | `scripts/check_floorplan.py` | met |
+| Routing layers | partitions M6, top M7 | M6 and M7 | the same | sign-off routing; `scripts/check_floorplan.py` | met |
+| L outline | north-east quarter left free, no pins on notch edges | nothing east of x 267.2 um and north of y 196.0 um | the same | `scripts/check_floorplan.py` | met |
+| Static IR drop | 1.0% per partition, 2.0% top | column 0.39%, head 0.25%, top 1.74% | column 0.30%, head 0.26%, top 1.21% | release sign-off (SRAM power as specified: estimates) | met |
+| DRC and LVS | no error beyond a stock block's | no DRC error beyond a stock block's, LVS clean, at every level in both steppings | no DRC error beyond a stock block's, LVS clean | release sign-off | met |
+| Scan | full scan, eight chains per level joined at the top | 6,298 to 6,304 flops a chain through the top in both steppings; every bit and inversion right | the same | `make scan-shift` | met |
+| Reset behaviour | no unknown control output after either reset | none | none | `make xcheck` | met |
+| Coverage and mutants | 90% lines and branches; 26/30 and 14/20 | 100% lines, 98.5% branches or more; column 30/30 and 20/20, head 28/30 and 18/20, top 28/30 and 18/20 | 100% lines, 98.5% branches or more; column 30/30 and 20/20, head 28/30 and 18/20, top 28/30 and 18/20 | release sign-off; runs/coverage-mutants.rst | met |
+| B-stepping: hold uncertainty 10 ps, data transition 75 ps | setup met, every other limit as above | column +21.5 / +9.8, head +53.7 / +13.3, top +21.8 / +11.3 ps setup / hold; flat +13.6 / +9.8 ps | column +37.5 / +9.0, head +47.1 / +11.5, top +15.7 / +3.5 ps; flat +5.7 / +8.4 ps | release sign-off of `signoff/LEVEL_b.toml`; `make flat-timing`; runs/b-stepping.rst | met |
+| B-stepping: cells added or moved | at most 3% of a level's cells | column 1.71%, head 0.54%, top 2.03%; no macro moved | column 2.24%, head 1.76%, top 0.34% | `scripts/check_eco.py`; runs/b-stepping.rst | met |
+| B-stepping: hold buffers, SLVT | under 10%, at most 35% | column 1.67%, head 5.28%, top 3.52%; no SLVT | column 2.72%, head 4.83%, top 2.90%; no SLVT | `scripts/check_targets.py --hold-limit 10` | met |
 
 ## Status
 
 **The block is not signed off**, because one of the project's own checks misses, although the sign-off command
-passes at every level in both steppings: in the release run `acl_column`, `acl_head` and `ormara_acl` and their
-B-steppings `acl_column_b`, `acl_head_b` and `ormara_acl_b` each gave SIGNOFF PASS. The clock transition at SS
-misses the specification's 60 ps on two leaf-buffer inputs in the column (60.8 ps) and on five registers of one leaf
-at the top (61.8 ps; 59.1 ps in the B-stepping), and stands in `signoff/pending`. Every other own check passes: the
-floorplan, the targets (the block's 225,318 placed cells against the corrected plan's bar of 240,000), the ECO's
-share, scan shift through every chain, flat timing and the reset simulation, in both steppings. The specification
-is `doc/spec.rst`, the interface `doc/interface.rst`, the review table `doc/design_review.rst`, and the notes for the
+passes at every level in both steppings: in the release 1.1 record run `acl_column`, `acl_head` and `ormara_acl`
+and their B-steppings `acl_column_b`, `acl_head_b` and `ormara_acl_b` each gave SIGNOFF PASS, and each passed the
+release bars (`signoff run --release`) in runs of their own on the same layouts. The clock transition
+at SS misses the specification's 60 ps in the column, at the input of a leaf buffer behind a context's clock gate
+(64.2 ps in the A-stepping, 65.7 ps in the B-stepping), and stands in `signoff/pending`. The head and the top pass
+it now. Every other own check passes: the floorplan, the targets (the block's 197,844 placed cells, 201,144
+in the B-stepping, against the corrected plan's bar of 240,000 and release 1.1's goal of 205,000), the ECO's share,
+scan shift through every chain, flat timing and the reset simulation, in both steppings. The specification is
+`doc/spec.rst`, the interface `doc/interface.rst`, the review table `doc/design_review.rst`, and the notes for the
 chip's integration `doc/integration.rst`; `make handoff` builds the views that integration receives.
 
 ## What is open
 
-- Clock transition at SS: 60.8 ps in the column, where the root buffer beside each context's clock gate drives
-  six to ten leaf buffers up to 55 um away, and 61.8 ps on one leaf of the top's table master, whose registers the
-  setup repair moves apart. Mending the column's gated roots where they stand clears the column (50.5 ps), but
-  adds 21 ps to its clock latency; the top's tree rebuilt on that reads 89 to 104 ps, because setup repair moves
-  the top's trunk buffers, and every mending after the repair overflows global route at the crossing of the
-  channel and the `u_col1`/`u_col2` gap (runs/clock-transition.rst).
-- `signoff run --release`: `acl_head`, `acl_head_b` and `ormara_acl` pass with the release bars; `ormara_acl_b`
-  (27 checks, DRC a third done) and the columns (17 and 16 checks) had failed nothing when their runs ended unfinished
-  for time (runs/release-1.0.1.rst).
-- Cells added in layout: the column grows 39% from synthesis to layout (37,944 to 52,630), the head 70% and the
-  top's own logic threefold; the largest classes are the timing repair on `scan_en` and the SRAM write data
-  (runs/cells.rst).
-- The bench's twelve runs take 45 to 51 s of simulator time by sign-off's count, over the 40 s planned: `workload`,
+- Clock transition at SS: 64.2 ps on 1 pin in the column (65.7 ps on 2 pins in the B-stepping), at `clkbuf_leaf_5__12562_/A`, where the root buffer beside a context's clock gate drives the leaf
+  buffers of its registers. Release 1.0.1 read 60.8 ps there; mending the gated roots where they stand cleared the
+  column then (50.5 ps) but added 21 ps to its clock latency, and the top's tree rebuilt on that broke the limit
+  (runs/clock-transition.rst). It was not tried again on the new layouts.
+- Two extractions: the B-stepping's partition views are timed on the wires as sign-off extracts them, the
+  A-stepping's on the flow's, which read the column's worst path 2.3 ps below sign-off (the `Makefile`'s note on
+  the final stage).
+- Causes of inserted cells weighed and not taken (runs/cells.rst): a register stage at each SRAM stack (a probe in
+  the cycle of `tp_ack` would meet the delayed write at the macro, finding R10 of `doc/design_review.rst`) or a
+  copy of the write lanes at each stack (+578 cells in synthesis, 52,608 at global route), and planned repeaters
+  in the top's channel (setup -19.4 ps at global route). The block stays 1.58 times the first estimate of about
+  125,000 cells.
+- The top's static IR drop rose from 1.21% to 1.74% (12.2 mV, at the result queue's registers beside the notch
+  corner), within its 2.0%. The cause was not traced.
+- The bench's twelve runs take 41 to 47 s of simulator time by sign-off's count in the release 1.1 runs, over the
+  40 s planned: `workload`,
   `traffic` and `load` load full tables for their purpose (runs/coverage-mutants.rst). Top mutants 17, 24, 96 and
   102 survive, with their reasons there.
 - `duplicates` still shows the scan-chain linking code of `flow/stitch.tcl` and `flow/top/stitch.tcl`, and other
-  pairs between partition and top scripts; the port-buffer code and the route and fill sequence are shared now.
+  pairs between partition and top scripts.
 
 ## Layout of the repository
 
@@ -106,8 +115,8 @@ Verilator, KLayout, Python 3 with pytest, and the sign-off command `signoff`, wh
 It runs the model's and the own checks' tests, the testbench with its internal checks, the bench at every level
 with coverage (and mutants at the top), the column's flow through global placement with its equivalence proof,
 sign-off's early run at every level, the floorplan check and the four-state reset simulation, in three lanes side
-by side: 14 steps passed in 737 s (12.3 minutes) through `.ci/run` with an empty HOME, in a fresh clone of commit
-`4644c47`.
+by side: 14 steps passed in 646 s (10.8 minutes) through `.ci/run` with an empty HOME, in a fresh clone of commit
+`c66cd4d`.
 
 `make final` takes both partitions to GDS, `make final-ormara_acl` the top, `make b-final` every level's
 B-stepping ECO into `build/b`, and `make signoff` builds both steppings from a clean checkout and runs the sign-off
