@@ -60,6 +60,7 @@ module acl_column_contexts
   logic [CONTEXTS-1:0]                        handoff_candidates;
   logic [CONTEXTS-1:0]                        grant;
   logic [CONTEXTS-1:0]                        next_grant;
+  logic [CONTEXTS-1:0]                        granted;
   logic [CONTEXTS-1:0]                        answered;
   logic [CONTEXTS-1:0]                        open_walk;
   logic [CONTEXTS-1:0]                        follow;
@@ -98,7 +99,7 @@ module acl_column_contexts
   logic [63:0]                                spine_mask;
 
   // allocation into the lowest free context, or the one whose hand-off commits now
-  assign free_context = ~busy | (grant & {CONTEXTS{handoff_commit}});
+  assign free_context = ~busy | (granted & {CONTEXTS{handoff_commit}});
   assign context_free = |free_context;
 
   always_comb begin
@@ -276,7 +277,7 @@ module acl_column_contexts
       end
     end
 
-    assign release_context[i] = grant[i] && handoff_commit;
+    assign release_context[i] = granted[i] && handoff_commit;
 
     acl_column_context u_context (
       .clk                  (clk),
@@ -323,15 +324,29 @@ module acl_column_contexts
     );
   end
 
-  // The grant is registered ahead of the wide read, and held until the output queue takes the word.
-  assign handoff_candidates = (finished & ~grant) | finish_now;
+  // The grant is registered ahead of the wide read, and held until the output queue takes the word. It goes round
+  // the contexts from the one granted last, which the register keeps while no walk is waiting, so that a finished
+  // walk waits for at most CONTEXTS - 1 other hand-offs while later walks keep finishing.
+  assign granted = grant & {CONTEXTS{handoff_valid}};
+  assign handoff_candidates = (finished & ~granted) | finish_now;
 
   always_comb begin
-    logic lower;
-    lower = 1'b0;
+    logic after_last;
+    logic found;
+    logic [CONTEXTS-1:0] upper;
+    after_last = 1'b0;
     for (int i = 0; i < CONTEXTS; i++) begin
-      next_grant[i] = handoff_candidates[i] && !lower;
-      lower = lower || handoff_candidates[i];
+      upper[i] = handoff_candidates[i] && after_last;
+      after_last = after_last || grant[i];
+    end
+    found = 1'b0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      next_grant[i] = upper[i] && !found;
+      found = found || upper[i];
+    end
+    for (int i = 0; i < CONTEXTS; i++) begin
+      next_grant[i] = next_grant[i] || (handoff_candidates[i] && !found);
+      found = found || handoff_candidates[i];
     end
   end
 
@@ -341,8 +356,10 @@ module acl_column_contexts
       handoff_valid <= 1'b0;
     end
     else if (!handoff_valid || handoff_commit) begin
-      grant <= next_grant;
-      handoff_valid <= |handoff_candidates;
+      handoff_valid <= handoff_candidates != '0;
+      if (handoff_candidates != '0) begin
+        grant <= next_grant;
+      end
     end
   end
 
