@@ -358,6 +358,13 @@ must keep tags unique among the keys in flight. ``vrd_ready`` may stay low
 for any number of cycles. The block then fills its queues and lowers
 ``key_ready``, and no key or verdict is lost or repeated.
 
+A verdict leaves within 220r + 60 cycles with ``vrd_ready`` high after its
+key is taken, plus one cycle for each table access in that time, where r
+is the most probe reads (second-slot reads included) that a key in flight
+makes in one column. With no key over four reads in a column the bound is
+940 cycles. Later keys can pass a key, but only within this bound, which
+the specification derives.
+
 Classification result
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -408,7 +415,8 @@ returns its R response after AR has been accepted. When a write and a read
 arrive together at an idle slave, AR may be accepted in the same cycle as AW
 or W, but the write is served first and the R response follows the write's
 B handshake. While a write or read is in progress, no new AW, W or AR is
-accepted.
+accepted. The next AW, W or AR is accepted at the earliest in the cycle
+after the B or R handshake.
 
 Byte enables apply to ``CMD_DATA0`` to ``CMD_DATA3`` and ``CMD_ADDR``. A
 write to ``CMD_GO`` starts a command whatever its byte enables, and bit 0
@@ -549,11 +557,16 @@ A command ends with SLVERR in these cases:
 
 * ``CMD_GO`` is written while the core is in reset or in its init sweep
   (``STATUS[0]`` is 0), whatever the target. The command is not handed
-  over.
+  over. Core ready is sampled at the ``clk_axi`` edge after the slave holds
+  both AW and W of the ``CMD_GO`` write, and ``STATUS[0]`` at the edge that
+  loads a read's data.
 * The core's reset asserts while the command is outstanding. The SLVERR
   response is sent as soon as the slave sees core ready fall, even while
-  ``rst_n`` is still asserted. The core reset clears ``CMD_RDATA``, and the
-  init sweep clears whatever part of the command was written.
+  ``rst_n`` is still asserted. Core ready falls at the first rising edge of
+  ``clk`` after the synchronized core reset asserts, and the SLVERR
+  response is raised at the first rising edge of ``clk_axi`` after that
+  edge. The core reset clears ``CMD_RDATA``, and the init sweep clears
+  whatever part of the command was written.
 
 Command hand-over
 ~~~~~~~~~~~~~~~~~
@@ -639,8 +652,9 @@ Column
      - probe reads that found an uncorrectable error
    * - 0x1002 ``ERROR_CAPTURE``
      - RO, write clears
-     - first uncorrectable error since the last clear: [31] valid, [9:8]
-       bank, [7:0] word. Other bits 0.
+     - first uncorrectable error since the last clear (of several in one
+       cycle, the lowest bank's): [31] valid, [9:8] bank, [7:0] word.
+       Other bits 0.
    * - 0x1003 ``CONTROL``
      - RW
      - [0] raw write. Other bits 0.
@@ -1377,8 +1391,8 @@ Requests that meet
        read waits in the same way.
    * - Equal keys in one column
      - A key that is allocated while an equal walk (same source,
-       destination, position, best rule and error flag) still waits for its
-       first probe result shares that walk's probes and finishes with it.
+       destination, position, best rule, error flag and candidate bits of
+       the column) still waits for its first probe result shares that walk's probes and finishes with it.
        Its verdict is the first walk's, with its own tag. A walk allocated
        before a table write to the column is not shared by a key allocated
        after it, so such a key never takes results read before the write.

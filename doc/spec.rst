@@ -188,7 +188,8 @@ flow of probes can hold it longer.
 
 A key that enters a column while an equal walk waits for its first probe
 result shares that walk. If a context holds a walk with the same source,
-destination, position, best rule and error flag, allocated after the last
+destination, position, best rule, error flag and candidate bits of the
+column, allocated after the last
 table write to the column and not yet answered, the new context follows it.
 It issues no probes, takes every result addressed to the first context, and
 finishes in the same cycle with its own tag. Until its first result a walk
@@ -296,6 +297,51 @@ the class-0 screen. With 60 rules inside 10.0.0.0/8, the key 10.9.9.9 to
 ``u_col0``, and a stream of such keys runs at one key every three cycles
 (about 400 Mpps). The screen layout is fixed, so ``test=traffic`` records
 this rate rather than holding it to a goal.
+
+Verdict latency
+~~~~~~~~~~~~~~~
+
+A key waits only for the work ahead of it, because no choice on its path
+passes over a waiting word for as long as other words keep coming. The
+issue stage is oldest first, so the reads of later walks never delay a
+walk's own. The hand-off grant goes round the contexts from the one granted
+last, so a finished walk waits for at most 19 other hand-offs. The output
+queue takes a hand-off word before a bypass word, but while a bypass word
+waits at the head of the input queue nothing is allocated, so only walks
+already in the contexts can go ahead of it. The head, the result return and
+the verdict stage keep their order.
+
+Let r be the most probe reads, second-slot reads included, that a key in
+flight makes in one column. Even with every read on one bank, a column that
+holds work then passes on a word at least every r cycles, and so does the
+path behind it. A key's time in a column is bounded as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Part
+     - Work ahead of the key
+     - Cycles
+   * - input queue
+     - 7 words, then its own allocation
+     - 8r
+   * - walk
+     - its own r reads at six cycles a step, and at most r reads of each of
+       the 19 walks allocated before it
+     - 25r
+   * - hand-off
+     - 19 other hand-offs, then its own
+     - 20r
+
+The four columns add 212r. The head holds at most 8 keys ahead of the key
+and adds about 10 cycles of latency. The result return, the head's result
+queue and the verdict queue hold 19 words, which leave at least every
+second cycle with ``vrd_ready`` high, in about 50 cycles. A verdict
+therefore leaves within 220r + 60 cycles with ``vrd_ready`` high, plus a
+cycle for each table access in that time, which is 940 cycles for r = 4.
+The testbench holds every verdict to 1,000 such cycles, and its longest wait
+is 241 cycles (``test=backpressure``).
 
 
 Clocks, resets and modes
