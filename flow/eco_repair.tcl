@@ -67,11 +67,15 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# nets of new, resized or moved cells are routed again
+# Nets of new, resized or moved cells are routed again. Macros and partitions never move, and routing their nets
+# again rerouted over a thousand nets in every round, whose detours broke the transition limit elsewhere.
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
     if {[dict exists $start $name]} {
         lassign [dict get $start $name] master location
         if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
