@@ -163,7 +163,7 @@ synchronized reset is asserted.
      - not built: a copy of the write lanes at each stack, which keeps the
        present timing, added 578 cells in synthesis and gave 52,608 cells
        at global route against 52,630 (runs/cells.rst), so neither was
-       taken. The column holds 45,748 placed cells without them.
+       taken. Release 1.1's column held 45,748 placed cells without them.
    * - Risk
      - The SRAM inputs need about 50 ps of hold at every corner.
      - not rated

@@ -509,7 +509,7 @@ partitions' own outlines.
              | top slot   | | u_col1 FS  | | u_col2 FS  | | u_col3 FS  |
              |            | | pins ^     | | pins ^     | | pins ^     |
          0.0 +------------+-+------------+-+------------+-+------------+
-           x 0  6.5    79.6 91.6    230.7 242.4   381.5 393.1    532.2 534.4
+           x 0  6.5    79.6 91.6    231.1 242.8   382.3 394.0    533.5 535.7
              south edge: AXI4-Lite, clk_axi, resets and scan under the top slot,
              clk under the gap between u_col1 and u_col2
 
@@ -528,7 +528,7 @@ partitions' own outlines.
    * - ``u_col0``
      - N
      - 91.584, 196.020
-     - 139.104 x 181.980
+     - 139.536 x 181.980
    * - top slot
      -
      - 6.480, 2.160
@@ -536,23 +536,23 @@ partitions' own outlines.
    * - ``u_col1``
      - FS
      - 91.584, 2.160
-     - 139.104 x 181.980
+     - 139.536 x 181.980
    * - ``u_col2``
      - FS
-     - 242.352, 2.160
-     - 139.104 x 181.980
+     - 242.784, 2.160
+     - 139.536 x 181.980
    * - ``u_col3``
      - FS
-     - 393.120, 2.160
-     - 139.104 x 181.980
+     - 393.984, 2.160
+     - 139.536 x 181.980
    * - spine channel
      -
      - 0, 184.140
-     - 534.384 x 11.880
+     - 535.680 x 11.880
    * - notch (outside)
      -
-     - 267.192, 196.020
-     - 267.192 x 196.020
+     - 267.840, 196.020
+     - 267.840 x 196.020
 
 Every pin of ``acl_column`` is on its spine edge, because each of its other
 edges lies on the block outline in some copy. In the column's own
@@ -582,8 +582,8 @@ The neighbouring partitions are separated by gaps of at most 12 um: 11.61 um
 between the head and ``u_col0`` (whose origin steps in whole sites and M5
 tracks), 11.88 um of channel between ``u_col0`` and ``u_col1``, and 11.66 um
 between the columns of the south row. The box is as wide as the south row.
-The north row ends at x = 230.7 um, west of the quarter line at x =
-267.2 um, which leaves a strip of 36.5 um of top rows east of ``u_col0``.
+The north row ends at x = 231.1 um, west of the quarter line at x =
+267.8 um, which leaves a strip of 36.7 um of top rows east of ``u_col0``.
 The placement puts the result queue there, halfway along the result
 return.
 
@@ -665,23 +665,23 @@ the placed count of the block is held to 1.5 times the corrected plan
    * - ``acl_column``, each of four
      - 24,000 at 16 contexts
      - 38,400 at 20 contexts
-     - 37,944 at 20 with shared walks (29,503 at 16, 23,730 at 11)
-     - 45,748 (46,526 in the B-stepping)
+     - 38,331 at 20 with shared walks (29,503 at 16, 23,730 at 11)
+     - 46,239 (47,103 in the B-stepping)
    * - ``acl_head``
      - 19,000
      - 4,500
      - 4,417
-     - 7,528 (7,569)
+     - 7,528 (7,562)
    * - ``ormara_acl``, own logic
      - 10,000
      - 2,400
-     - 2,346
-     - 7,324 (7,471)
+     - 2,351
+     - 7,084 (7,167)
    * - block, four columns
      - 125,000
      - 160,000
-     - 158,539
-     - 197,844 (201,144 in the B-stepping)
+     - 160,092
+     - 199,568 (203,141 in the B-stepping)
 
 The head is far below its estimate because its hash logic forms only the
 partial CRC bits that the Bloom screens use (eight bits of each source
@@ -690,7 +690,7 @@ only the AXI4-Lite slave, the table master and the result return.
 Synthesized counts are cells before scan, clock tree and repair buffers
 (register keeping on, RVT and LVT at the slow corner). Placed counts are the
 routed standard cells without taps, fill and decap, from the layout of
-release 1.1. Layout adds repair buffers, hold buffers, the clock tree and the
+release 1.2. Layout adds repair buffers, hold buffers, the clock tree and the
 trees of scan enable and test mode, 21% in the column (39% in release 1.0.1,
 runs/cells.rst). The top's placed cells are mostly the repeaters of its
 channel hops.
@@ -745,15 +745,15 @@ area in cells. The rows are therefore regrouped.
 
 The south row sets the width: the west strip (6.48 um), the top slot as
 wide as the head (73.1 um), three columns and three gaps, and the core
-margin, 534.4 um in all. The north row, the strip, the head, a gap and
-``u_col0``, ends at 230.7 um, inside the west half of 267.2 um. With rows of
+margin, 535.7 um in all. The north row, the strip, the head, a gap and
+``u_col0``, ends at 231.1 um, inside the west half of 267.8 um. With rows of
 the same height the spine channel lies on top of the south row, from y =
 184.1 to 196.0 um. The channel must lie wholly in the south half (finding
 R6), so the south half is 196.0 um high, and a north strip of 14.0 um above
-the north row completes the north half. The box is 534.384 x 392.040 um
-(209,500 um\ :sup:`2`, against the specification's limit of
+the north row completes the north half. The box is 535.680 x 392.040 um
+(210,008 um\ :sup:`2`, against the specification's limit of
 215,000 um\ :sup:`2`), and the notch starts at the channel's top edge and
-at x = 267.2 um. ``scripts/check_floorplan.py`` holds the layout to these
+at x = 267.8 um. ``scripts/check_floorplan.py`` holds the layout to these
 rules.
 
 Pins
@@ -795,7 +795,7 @@ Pins
      - 432
 
 At four tracks per pin (0.192 um on M5, 0.192 um on M4), the column's 432
-pins take 83 um of its 139.2 um edge, the head's channel edge 57 of 73.5 um,
+pins take 83 um of its 139.5 um edge, the head's channel edge 57 of 73.5 um,
 the west edge 28 of 182 um, and the top's 135 pins under the top slot 26 um of the
 73.1 um under the top slot.
 
