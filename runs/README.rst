@@ -511,3 +511,103 @@ beside this file give cause, fix and figures of the runs that decided something.
      - n/a
      - n/a
      - n/a
+   * - release 1.2, last grant in a register
+     - working tree
+     - ormara_acl
+     - global route, failed
+     - n/a
+     - n/a
+     - n/a
+     - 24
+     - n/a
+     - n/a
+   * - release 1.2, adjustment 0.20
+     - working tree
+     - ormara_acl
+     - sign-off timing, FAIL
+     - -1.5
+     - -1.5
+     - +0.6
+     - 0
+     - n/a
+     - n/a
+   * - release 1.2 first record
+     - 308efd7
+     - acl_column
+     - sign-off, B-stepping, FAIL (electrical)
+     - +14.7
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,094
+   * - release 1.2 sign-off (record)
+     - 3746b6a
+     - acl_column
+     - sign-off, PASS
+     - +31.5
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 9,025
+   * - release 1.2 sign-off (record)
+     - 3746b6a
+     - acl_head
+     - sign-off, PASS
+     - +57.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 1,208
+   * - release 1.2 sign-off (record)
+     - 3746b6a
+     - ormara_acl
+     - sign-off, PASS
+     - +4.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 910
+   * - release 1.2 sign-off, B-stepping (record)
+     - 3746b6a
+     - acl_column
+     - sign-off, PASS
+     - +16.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 9,094
+   * - release 1.2 sign-off, B-stepping (record)
+     - 3746b6a
+     - acl_head
+     - sign-off, PASS
+     - +50.9
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 1,211
+   * - release 1.2 sign-off, B-stepping (record)
+     - 3746b6a
+     - ormara_acl
+     - sign-off, PASS
+     - +5.9
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 916
+   * - release 1.2 flat-timing
+     - 3746b6a
+     - block
+     - flat timing, both steppings
+     - +9.0 (B +11.8)
+     - 0
+     - +14.5 (B +11.7)
+     - n/a
+     - n/a
+     - n/a

@@ -201,3 +201,41 @@ are 5% and BUFx3 and up:
 - 5% under the limit without BUFx2: transition passed, setup +0.8 ps; setup won back by sizing to 15 ps gave
   +9.97 ps, to 25 ps broke the transition limit again on 75 pins (up to 114 ps), and output drivers raised to x4
   broke it on 68.
+
+Release 1.2
+-----------
+
+Each round of the ECO routed the nets of every macro and partition again, besides those of the cells that its
+repairs changed, because the round's list of start cells leaves macros out and the search for changed cells took
+every instance missing from that list as new. The second round rerouted 1,090 nets in the column, 1,043 at the head
+and 2,008 at the top. On the release 1.2 layouts that cost the column's B-stepping its transition limit: one context
+mask register's output, with four loads and a hold buffer that the first round added, was detoured in the second
+round from 3.1 to 7.5 kB of DEF wiring, and sign-off read 114.7 ps on its six pins (limit 75).
+
+The search now passes over macros and partitions (``3746b6a``). The second round then routes 185 nets in the column,
+none at the head and 191 at the top, and in the release 1.2 record (runs/release-1.2.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Cells added or moved
+     - Worst transition at SS
+     - Sign-off
+   * - ``acl_column_b``
+     - 1.88%
+     - 74.5 ps
+     - pass (+16.5 ps setup, +11.7 ps hold)
+   * - ``acl_head_b``
+     - 0.45%
+     - 66.6 ps
+     - pass (+50.9 ps setup, +13.3 ps hold)
+   * - ``ormara_acl_b``
+     - 1.17%
+     - 67.1 ps
+     - pass (+5.9 ps setup, +11.2 ps hold)
+
+``make b-targets``: no macro moved, hold buffers 1.95% (column), 5.24% (head) and 3.34% (top) of the cell area, no
+SLVT cell, the block's 4 x 47,103 + 7,562 + 7,167 = 203,141 placed cells, flat timing +11.8 ps setup at SS and
++11.7 ps hold at FF, and every scan chain shifts through. The column's worst transition is 0.5 ps under its limit.

@@ -185,3 +185,39 @@ the root beside a context's clock gate:
 The top passes without a change to its tree's settings. Its mean clock arrival at SS is 444.4 ps against 426.7 ps
 in release 1.0.1, and the column's 233.4 ps against 237.7 ps. A mended column whose latency grows would still need
 the top's tree rebuilt on it. The mending of the gated roots was not tried on the release 1.1 layouts.
+
+Release 1.2
+-----------
+
+The layouts of release 1.2 (runs/release-1.2.rst) keep the tree builder and its settings. The column's die is one
+origin step wider, and the top's tree is built anew on it. In the record run the column misses at the same kind
+of pin as before, and the top misses at a register of the table master's response:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - Level
+     - Release 1.1, A-stepping
+     - Release 1.2, A-stepping
+     - Release 1.2, B-stepping
+   * - ``acl_column``
+     - 64.2 ps, 1 pin
+     - 60.5 ps, 1 pin
+     - 60.3 ps, 1 pin
+   * - ``acl_head``
+     - 46.0 ps
+     - 46.0 ps
+     - 46.0 ps
+   * - ``ormara_acl``
+     - 57.4 ps
+     - 61.4 ps, 1 pin
+     - 61.3 ps, 1 pin
+
+::
+
+    FAIL clock transition acl_column A slow: 60.5 ps at clkbuf_leaf_2__12564_/A on clknet_0__12564_, 1 pins over 60 ps
+    FAIL clock transition ormara_acl A slow: 61.4 ps at u_table.response_q[13]$_DFF_P_/CLK on clknet_leaf_13_clk, 1 pins over 60 ps
+
+No mending was tried on these layouts. The top's setup slack is +4.0 ps at sign-off, on a path whose budget is
+referred to the clock tree, so a change of the top's tree would need its timing closed again.

@@ -140,3 +140,27 @@ The seconds are the sign-off's simulator time in the top's runs, with the machin
 40 s planned, because ``workload``, ``traffic`` and ``load`` load full tables for their purpose: 21.5 s of the total,
 93 to 95% of each in table loading. ``workload`` is the power run, ``traffic`` reads 1,109 of its 1,174 entries, and
 ``load`` is the capacity test.
+
+Release 1.2
+-----------
+
+The record run of release 1.2 (runs/release-1.2.rst) measured, with the testbench that adds the wait bound and the
+fairness phase of ``test=worst``:
+
+==========  ==========  ===============  =========  =======
+Level       Lines       Branches         Mutants    Control
+==========  ==========  ===============  =========  =======
+acl_column  100% (609)  98.5% (202/205)  30/30      20/20
+acl_head    100% (159)  98.6% (72/73)    28/30      18/20
+ormara_acl  100% (948)  98.8% (336/340)  27/30      18/20
+==========  ==========  ===============  =========  =======
+
+The top's survivors are 3, 17, 24, 96 and 101. Mutant 3 holds one bit of ``u_col3``'s age matrix at 1
+(``older[360]``), which changes only which of two ready contexts issues first, and no run measures ``u_col3``'s
+order of issue. Release 1.1's runs caught it through the contexts that their random tables happened to use. The
+round-robin hand-off frees the contexts in another order, which is the likely reason that they no longer do; this
+was not traced. Mutant 101 is the ``test_mode`` arm of the head's
+local reset, as 102 was before. 17, 24 and 96 are as listed above. The testbench is a locked file, so no run was
+added for mutant 3, and it stays a survivor.
+
+The bench's twelve runs took 41 s of simulator time in the top's record run and 44 s in the column's, over the 40 s planned.
