@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LEVELS := acl_column acl_head ormara_acl
 PARTITIONS := acl_column acl_head
 STAGES := floorplan scan pins macros taps grid place
-ROUTE_STAGES := stitch cts groute route final
+ROUTE_STAGES := stitch cts groute route mend final
 BUILD := build
 
 # threshold flavours, in the order synthesis and layout read them
@@ -35,7 +35,8 @@ PREVIOUS_stitch := place
 PREVIOUS_cts := stitch
 PREVIOUS_groute := cts
 PREVIOUS_route := groute
-PREVIOUS_final := route
+PREVIOUS_mend := route
+PREVIOUS_final := mend
 
 # The B-stepping's tree takes its final stage from the ECO on the A-stepping's routed database (flow/eco.mk).
 STEPPING ?= a
@@ -47,6 +48,7 @@ endif
 CORNERS_cts := slow fast
 CORNERS_groute := slow fast
 CORNERS_route := slow fast
+CORNERS_mend := slow fast
 CORNERS_final := slow fast
 VIEW_CORNERS := slow typical fast
 
@@ -65,6 +67,11 @@ INPUTS_groute = $(TIMING_INPUTS)
 OUTPUTS_groute = $(BUILD)/$(1)/groute.congestion.rpt
 INPUTS_route = $(TIMING_INPUTS) flow/route_checks.tcl flow/route_and_fill.tcl
 OUTPUTS_route = $(BUILD)/$(1)/route.drc.rpt
+# the clock mend reads the routed wires as sign-off extracts them
+INPUTS_mend = $(TIMING_INPUTS) flow/clock_mend.tcl flow/route_checks.tcl flow/route_and_fill.tcl \
+  scripts/clock_parasitics.tcl
+BEFORE_mend = DEF=$(BUILD)/$(1)/route.def $(call clock_parasitics,$(BUILD),$(1),,$(BUILD)/$(1)/route.spef, \
+  $(BUILD)/$(1)/route.extraction.log) &&
 
 # the final stage writes the layout for sign-off, then each corner's timing view, the GDS and a picture. The
 # B-stepping's views are timed on the wires as sign-off extracts them, since the top's sign-off takes a view's
@@ -112,6 +119,7 @@ $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(PREVIOUS_$(2)).stamp flow/$(2).tcl $(w
 	@$(STAMP) check $$@ $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def $(call OUTPUTS_$(2),$(1)) -- $$(filter-out FORCE,$$^) || { \
 	  start=$$$$(date +%s) && echo "$(2) $(1)" && \
 	  $(if $(wildcard flow/$(2).py),python3 flow/$(2).py $(1) &&) \
+	  $(call BEFORE_$(2),$(1)) \
 	  STAGE=$(2) FROM=$(PREVIOUS_$(2)) $(if $(CORNERS_$(2)),CORNERS="$(CORNERS_$(2))") \
 	    $(call layout,$(1),flow/$(2).tcl,$(BUILD)/$(1)/$(2).log) && \
 	  $(call AFTER_$(2),$(1)) \

@@ -1,5 +1,6 @@
 # Every port that switches meets only buffers or inverters inside, which the repairs keep. The stitch stages source
-# this after their chains, with buffer_master and pin_location already set.
+# this after their chains, with buffer_master and pin_location already set; the ports that a level's settings list
+# under [ports] strong get the stronger buffer named there.
 set clock_ports {}
 foreach clock [all_clocks] {
     lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
@@ -21,7 +22,11 @@ foreach bterm [$block getBTerms] {
     if {$buffered} {
         continue
     }
-    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$port_buffers]
+    set master $buffer_master
+    if {[info exists ports_strong] && [$bterm getName] in $ports_strong} {
+        set master [[ord::get_db] findMaster $ports_strong_buffer]
+    }
+    set buffer [odb::dbInst_create $block $master port_buffer_$port_buffers]
     set inner [odb::dbNet_create $block port_net_$port_buffers]
     foreach iterm $cells {
         $iterm disconnect

@@ -1,11 +1,11 @@
 # the stage fails on what routing leaves behind
 set faults {}
-drt::check_drc -output_file $build/route.drc.rpt
-set channel [open $build/route.drc.rpt]
+drt::check_drc -output_file $build/$::env(STAGE).drc.rpt
+set channel [open $build/$::env(STAGE).drc.rpt]
 set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 if {$markers} {
-    lappend faults "$markers router violations, listed in $build/route.drc.rpt"
+    lappend faults "$markers router violations, listed in $build/$::env(STAGE).drc.rpt"
 }
 set unrouted {}
 foreach net [$block getNets] {
@@ -23,7 +23,7 @@ set opens [wiring_faults]
 if {$opens} {
     lappend faults "$opens wiring faults"
 }
-set antennas [check_antennas -report_file $build/route.antenna.rpt]
+set antennas [check_antennas -report_file $build/$::env(STAGE).antenna.rpt]
 if {$antennas} {
     lappend faults "$antennas antenna violations"
 }

@@ -28,6 +28,7 @@ SCRIPT_stitch := flow/top/stitch.tcl
 SCRIPT_cts := flow/top/cts.tcl
 SCRIPT_groute := flow/top/groute.tcl
 SCRIPT_route := flow/top/route.tcl
+SCRIPT_mend := flow/top/mend.tcl
 SCRIPT_final := flow/top/final.tcl
 
 TOP_TIMING := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc flow/constraints.tcl flow/top/constraints.tcl \
@@ -37,9 +38,11 @@ TOP_INPUTS_pins := flow/pins.py
 TOP_INPUTS_grid := flow/grid.py
 TOP_INPUTS_place := flow/place.tcl constraints/$(TOP).func.sdc flow/checks.tcl flow/top/picture.tcl flow/fanout_tree.tcl
 TOP_INPUTS_stitch := constraints/$(TOP).func.sdc flow/constraints.tcl flow/top/constraints.tcl flow/port_buffers.tcl
-TOP_INPUTS_cts := $(TOP_TIMING)
-TOP_INPUTS_groute := $(TOP_TIMING) flow/top/congestion.py
+TOP_INPUTS_cts := $(TOP_TIMING) flow/top/tree_lock.tcl
+TOP_INPUTS_groute := $(TOP_TIMING) flow/top/congestion.py flow/top/tree_lock.tcl
 TOP_INPUTS_route := $(TOP_TIMING) flow/route_checks.tcl flow/route_and_fill.tcl
+TOP_INPUTS_mend := $(TOP_TIMING) flow/clock_mend.tcl flow/route_checks.tcl flow/route_and_fill.tcl \
+  scripts/clock_parasitics.tcl
 TOP_INPUTS_final := $(TOP_TIMING) $(BUILD)/$(TOP)/scan_chains.txt flow/top/chains.tcl flow/top/stream.py \
   flow/top/picture.tcl $(PARTITION_GDS)
 
@@ -50,6 +53,10 @@ TOP_OUTPUTS_route := $(BUILD)/$(TOP)/route.drc.rpt
 TOP_OUTPUTS_final := $(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/views/$(TOP).v $(BUILD)/$(TOP)/final.gds \
   $(BUILD)/$(TOP)/$(TOP)_final.png
 
+# the clock mend reads the routed wires as sign-off extracts them
+TOP_ROUTE_SPEF := $(BUILD)/$(TOP)/route.spef
+TOP_BEFORE_mend := DEF=$(BUILD)/$(TOP)/route.def \
+  $(call clock_parasitics,$(BUILD),$(TOP),$(PARTITIONS),$(TOP_ROUTE_SPEF),$(BUILD)/$(TOP)/route.extraction.log) &&
 TOP_AFTER_place := $(call picture,$(TOP),flow/top/picture.tcl,$(BUILD)/$(TOP)/picture.log) &&
 TOP_AFTER_groute := $(TOP_PYTHON) flow/top/congestion.py $(BUILD)/$(TOP)/groute.guide $(BUILD)/$(TOP)/groute.def \
   > $(BUILD)/$(TOP)/groute.channel.txt && tail -1 $(BUILD)/$(TOP)/groute.channel.txt &&
@@ -76,6 +83,7 @@ $(BUILD)/$(TOP)/$(1).stamp: $(if $(filter floorplan,$(1)),,$(BUILD)/$(TOP)/$(PRE
 	@$(STAMP) check $$@ $(BUILD)/$(TOP)/$(1).odb $(BUILD)/$(TOP)/$(1).def $(TOP_OUTPUTS_$(1)) -- $$(filter-out FORCE,$$^) || { \
 	  start=$$$$(date +%s) && echo "$(1) $(TOP)" && \
 	  $(if $(PYTHON_$(1)),$(TOP_PYTHON) $(PYTHON_$(1)) &&) \
+	  $(TOP_BEFORE_$(1)) \
 	  STAGE=$(1) FROM=$(PREVIOUS_$(1)) $(if $(CORNERS_$(1)),CORNERS="$(CORNERS_$(1))") \
 	    $(call layout,$(TOP),$(SCRIPT_$(1)),$(BUILD)/$(TOP)/$(1).log) && \
 	  $(TOP_AFTER_$(1)) \

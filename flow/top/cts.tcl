@@ -3,6 +3,7 @@ source flow/top/constraints.tcl
 source flow/report.tcl
 source flow/top/latency.tcl
 source flow/top/modes.tcl
+source flow/top/tree_lock.tcl
 
 # The tree and its delay chains are timed on wires as extraction will read them: with the layers' values alone,
 # the long trunks to the partitions read 15% slow against the chains' cells, which then come out late.
@@ -22,6 +23,7 @@ foreach net [$block getNets] {
     }
 }
 route_on_layers $route_clock_min_layer-$route_max_layer $clock_nets
+set tree_cells [lock_clock_tree]
 
 set ::clock_tree_built 1
 source flow/top/constraints.tcl
@@ -107,4 +109,5 @@ report_partition_latency repaired
 report_corners repaired
 report_shift repaired
 report_design_area
+release_clock_tree $tree_cells
 source flow/save.tcl

@@ -2,6 +2,7 @@ source flow/top/open.tcl
 source flow/report.tcl
 source flow/top/latency.tcl
 source flow/top/modes.tcl
+source flow/top/tree_lock.tcl
 estimate_as_extracted $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 source flow/top/constraints.tcl
@@ -29,6 +30,7 @@ report_shift routed
 # timing repair on the global routes, with the delay cells for hold as after the tree
 set hold_cells [get_lib_cells $cts_hold_cells]
 global_route -start_incremental
+set tree_cells [lock_clock_tree]
 keep_port_buffers
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
@@ -46,5 +48,6 @@ report_partition_latency repaired
 report_corners repaired
 report_shift repaired
 report_design_area
+release_clock_tree $tree_cells
 source flow/save.tcl
 write_guides $build/groute.guide
