@@ -22,13 +22,13 @@ acl_column,core_area_um2,24703
 acl_column,die_area_um2,25392.8
 acl_column,excepted_endpoints,0
 acl_column,exceptions,4
-acl_column,hold_slack_ns,0.01095
+acl_column,hold_slack_ns,0.010147
 acl_column,period_ns,0.84
-acl_column,power_mw,33.0256
-acl_column,setup_slack_ns,0.031527
+acl_column,power_mw,33.0257
+acl_column,setup_slack_ns,0.031523
 acl_column,synth_cells,38331
 acl_column,timed_endpoints,49646
-acl_column,wire_length_um,467246
+acl_column,wire_length_um,467250
 acl_column_b,bench_flow3_mpps,1190.48
 acl_column_b,bench_flow3_mpps_from_ns,5407.5
 acl_column_b,bench_flow3_mpps_to_ns,5826.7
@@ -47,18 +47,18 @@ acl_column_b,bench_traffic_mpps_to_ns,60881.9
 acl_column_b,bench_worst_mpps,596.54
 acl_column_b,bench_worst_mpps_from_ns,29318.9
 acl_column_b,bench_worst_mpps_to_ns,37698.8
-acl_column_b,cell_area_um2,9093.72
+acl_column_b,cell_area_um2,9093.93
 acl_column_b,core_area_um2,24703
 acl_column_b,die_area_um2,25392.8
 acl_column_b,excepted_endpoints,0
 acl_column_b,exceptions,4
 acl_column_b,hold_slack_ns,0.011695
 acl_column_b,period_ns,0.84
-acl_column_b,power_mw,33.0299
-acl_column_b,setup_slack_ns,0.016545
+acl_column_b,power_mw,33.0304
+acl_column_b,setup_slack_ns,0.013862
 acl_column_b,synth_cells,46239
 acl_column_b,timed_endpoints,49646
-acl_column_b,wire_length_um,468120
+acl_column_b,wire_length_um,468093
 acl_head,bench_flow3_mpps,1190.48
 acl_head,bench_flow3_mpps_from_ns,5407.5
 acl_head,bench_flow3_mpps_to_ns,5826.7
@@ -137,18 +137,18 @@ ormara_acl,bench_traffic_mpps_to_ns,60881.9
 ormara_acl,bench_worst_mpps,596.54
 ormara_acl,bench_worst_mpps_from_ns,29318.9
 ormara_acl,bench_worst_mpps_to_ns,37698.8
-ormara_acl,cell_area_um2,909.909
+ormara_acl,cell_area_um2,932.566
 ormara_acl,core_area_um2,206019
 ormara_acl,die_area_um2,210008
 ormara_acl,excepted_endpoints,0
 ormara_acl,exceptions,4
-ormara_acl,hold_slack_ns,0.01107
+ormara_acl,hold_slack_ns,0.004001
 ormara_acl,period_ns,0.84
-ormara_acl,power_mw,193.752
-ormara_acl,setup_slack_ns,0.003972
+ormara_acl,power_mw,193.78
+ormara_acl,setup_slack_ns,0.008934
 ormara_acl,synth_cells,2351
 ormara_acl,timed_endpoints,5667
-ormara_acl,wire_length_um,182284
+ormara_acl,wire_length_um,179515
 ormara_acl_b,bench_flow3_mpps,1190.48
 ormara_acl_b,bench_flow3_mpps_from_ns,5407.5
 ormara_acl_b,bench_flow3_mpps_to_ns,5826.7
@@ -167,15 +167,15 @@ ormara_acl_b,bench_traffic_mpps_to_ns,60881.9
 ormara_acl_b,bench_worst_mpps,596.54
 ormara_acl_b,bench_worst_mpps_from_ns,29318.9
 ormara_acl_b,bench_worst_mpps_to_ns,37698.8
-ormara_acl_b,cell_area_um2,916.105
+ormara_acl_b,cell_area_um2,942.684
 ormara_acl_b,core_area_um2,206019
 ormara_acl_b,die_area_um2,210008
 ormara_acl_b,excepted_endpoints,0
 ormara_acl_b,exceptions,4
-ormara_acl_b,hold_slack_ns,0.011211
+ormara_acl_b,hold_slack_ns,0.011288
 ormara_acl_b,period_ns,0.84
-ormara_acl_b,power_mw,193.77
-ormara_acl_b,setup_slack_ns,0.005931
-ormara_acl_b,synth_cells,7084
+ormara_acl_b,power_mw,193.799
+ormara_acl_b,setup_slack_ns,0.010402
+ormara_acl_b,synth_cells,6873
 ormara_acl_b,timed_endpoints,5667
-ormara_acl_b,wire_length_um,182374
+ormara_acl_b,wire_length_um,179713
