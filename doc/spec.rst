@@ -666,7 +666,7 @@ the placed count of the block is held to 1.5 times the corrected plan
      - 24,000 at 16 contexts
      - 38,400 at 20 contexts
      - 38,331 at 20 with shared walks (29,503 at 16, 23,730 at 11)
-     - 46,239 (47,103 in the B-stepping)
+     - 46,239 (47,107 in the B-stepping)
    * - ``acl_head``
      - 19,000
      - 4,500
@@ -676,12 +676,12 @@ the placed count of the block is held to 1.5 times the corrected plan
      - 10,000
      - 2,400
      - 2,351
-     - 7,084 (7,167)
+     - 6,873 (7,028)
    * - block, four columns
      - 125,000
      - 160,000
      - 160,092
-     - 199,568 (203,141 in the B-stepping)
+     - 199,357 (203,018 in the B-stepping)
 
 The head is far below its estimate because its hash logic forms only the
 partial CRC bits that the Bloom screens use (eight bits of each source
@@ -690,7 +690,7 @@ only the AXI4-Lite slave, the table master and the result return.
 Synthesized counts are cells before scan, clock tree and repair buffers
 (register keeping on, RVT and LVT at the slow corner). Placed counts are the
 routed standard cells without taps, fill and decap, from the layout of
-release 1.2. Layout adds repair buffers, hold buffers, the clock tree and the
+release 1.3. Layout adds repair buffers, hold buffers, the clock tree and the
 trees of scan enable and test mode, 21% in the column (39% in release 1.0.1,
 runs/cells.rst). The top's placed cells are mostly the repeaters of its
 channel hops.

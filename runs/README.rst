@@ -611,3 +611,103 @@ beside this file give cause, fix and figures of the runs that decided something.
      - n/a
      - n/a
      - n/a
+   * - clock mend, twin of the gated root (working tree on 7033fac)
+     - 7033fac
+     - acl_column
+     - mend and final; clock transition 54.8 ps
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - top on the twin-mended column (working tree on 7033fac)
+     - 7033fac
+     - ormara_acl
+     - final (flow report); rst_n recovery
+     - -225.8
+     - -451.6
+     - +7.1
+     - 0
+     - 0
+     - n/a
+   * - top on the pulled column, tree not locked (working tree)
+     - 7033fac
+     - ormara_acl
+     - final (flow report); clock transition 82.6 ps
+     - +15.7
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - n/a
+   * - release 1.3 sign-off (record)
+     - 19d5eff
+     - acl_column
+     - sign-off, PASS
+     - +31.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 9,025
+   * - release 1.3 sign-off (record)
+     - 19d5eff
+     - acl_head
+     - sign-off, PASS
+     - +57.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 1,208
+   * - release 1.3 sign-off (record)
+     - 19d5eff
+     - ormara_acl
+     - sign-off, PASS
+     - +8.9
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 933
+   * - release 1.3 sign-off, B-stepping (record)
+     - 19d5eff
+     - acl_column
+     - sign-off, PASS
+     - +13.9
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 9,094
+   * - release 1.3 sign-off, B-stepping (record)
+     - 19d5eff
+     - acl_head
+     - sign-off, PASS
+     - +50.9
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 1,211
+   * - release 1.3 sign-off, B-stepping (record)
+     - 19d5eff
+     - ormara_acl
+     - sign-off, PASS
+     - +10.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 943
+   * - release 1.3 flat-timing
+     - 19d5eff
+     - block
+     - flat timing, both steppings
+     - +19.7 (B +13.8)
+     - 0
+     - +5.3 (B +6.8)
+     - n/a
+     - n/a
+     - n/a

@@ -239,3 +239,39 @@ none at the head and 191 at the top, and in the release 1.2 record (runs/release
 ``make b-targets``: no macro moved, hold buffers 1.95% (column), 5.24% (head) and 3.34% (top) of the cell area, no
 SLVT cell, the block's 4 x 47,103 + 7,562 + 7,167 = 203,141 placed cells, flat timing +11.8 ps setup at SS and
 +11.7 ps hold at FF, and every scan chain shifts through. The column's worst transition is 0.5 ps under its limit.
+
+Release 1.3
+-----------
+
+The ECO runs as before on the release 1.3 A-stepping, whose layouts carry the clock mend (runs/clock-transition.rst).
+The top's ECO now sizes cells for setup to 12 ps after its transition repair (``[eco] setup_margin`` in
+``flow/ormara_acl.toml``): its first round's slew repair left the top's own worst path at +0.9 ps, and flat timing
+read u_col3's scan output to ``scan_out[0]`` 3.3 ps short at SS. After the sizing the round read +8.7 ps, and flat
+timing +13.8 ps. In the release 1.3 record (runs/release-1.3.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Cells added or moved
+     - Worst transition at SS
+     - Sign-off
+   * - ``acl_column_b``
+     - 1.89%
+     - 73.3 ps
+     - pass (+13.9 ps setup, +11.7 ps hold)
+   * - ``acl_head_b``
+     - 0.45%
+     - 66.6 ps
+     - pass (+50.9 ps setup, +13.3 ps hold)
+   * - ``ormara_acl_b``
+     - 2.28%
+     - 68.6 ps
+     - pass (+10.4 ps setup, +11.3 ps hold)
+
+``make b-targets``: no macro moved, hold buffers 1.95% (column), 5.24% (head) and 4.07% (top) of the cell area, no
+SLVT cell, the block's 4 x 47,107 + 7,562 + 7,028 = 203,018 placed cells, flat timing +13.8 ps setup at SS and
++6.8 ps hold at FF, every scan chain shifts through, and no clock pin reads over 60 ps. The top's share rose from
+1.17% to 2.28%: its A-stepping hold ends are thinner than release 1.2's, so the 10 ps hold uncertainty takes more
+buffers.
