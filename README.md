@@ -126,7 +126,7 @@ It runs the model's and the own checks' tests, the testbench with its internal c
 with coverage (and mutants at the top), the column's flow through global placement with its equivalence proof,
 sign-off's early run at every level, the floorplan check and the four-state reset simulation, in three lanes side
 by side: 14 steps passed in 699 s (11.7 minutes) through `.ci/run` with an empty HOME, in a fresh clone of commit
-`19d5eff`, release 1.3.
+`19d5eff`, release 1.3, and in 514 s at `719a673`, whose later commits change documents and run records only.
 
 `make final` takes both partitions to GDS, `make final-ormara_acl` the top, `make b-final` every level's
 B-stepping ECO into `build/b`, and `make signoff` builds both steppings from a clean checkout and runs the sign-off
